@@ -1,5 +1,7 @@
 // Shared widths, field positions and codes of the packet processing engine
 
+// Not every unit uses every constant, so unused ones are not reported.
+// verilator lint_off UNUSEDPARAM
 package ppe_pkg;
 
   // sizing
@@ -156,3 +158,4 @@ package ppe_pkg;
   localparam logic [3:0] XDP_REDIRECT = 4'd4;
 
 endpackage
+// verilator lint_on UNUSEDPARAM
