@@ -224,7 +224,8 @@ only tile 3's word sets ``next``.
 Within one tile the word acts in this order, each step seeing the results of the ones before:
 
 #. Header load: one field of 1, 2, 4 or 8 bytes at ``base + offset``, zero-extended. Bytes beyond
-   63 read as 0. Base ``len`` loads ``desc_len`` and ignores the offset and size.
+   63 read as 0. Base ``len`` loads ``desc_len`` and ignores the offset and size. With the load
+   disabled the loaded field is 0.
 #. ALU operations: ``ALU_OPS`` (2) operations in parallel. Each reads the registers and the flag as
    they were before this step. If two write the same register, or two compare, the higher-numbered
    operation wins.
@@ -396,8 +397,9 @@ of a flow may be in flight together, and only their verdict order is kept.
 
 A packet is aborted when it has made ``PASS_LIMIT`` passes without finishing, when a base-revision
 tile meets an atomic opcode, or when it is granted while ``CONTROL.abort_all`` is set. An aborted
-packet makes no further map writes or header stores and leaves with action 0 at the end of that
-pass. A packet that has already finished keeps its verdict whatever happens to these settings later.
+packet makes no further map operations or header stores and leaves with action 0 at the end of that
+pass. Its ALU operations still run, and its flag is left as they set it. An atomic opcode aborts
+in the base revision whatever its predicate, and the same word's header store is suppressed too. A packet that has already finished keeps its verdict whatever happens to these settings later.
 
 Every packet leaves in bounded time while ``vout_ready`` is high one cycle in N for some finite N.
 One verdict slot is kept for the oldest finished packet that was refused for lack of space.
