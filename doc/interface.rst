@@ -226,8 +226,8 @@ Within one tile the word acts in this order, each step seeing the results of the
 #. Header load: one field of 1, 2, 4 or 8 bytes at ``base + offset``, zero-extended. Bytes beyond
    63 read as 0. Base ``len`` loads ``desc_len`` and ignores the offset and size. With the load
    disabled the loaded field is 0.
-#. ALU operations: ``ALU_OPS`` (2) operations in parallel. Each reads the registers and the flag as
-   they were before this step. If two write the same register, or two compare, the higher-numbered
+#. ALU operations: ``ALU_OPS`` operations in parallel (one in this design). Each reads the registers and the
+   flag as they were before this step. If two write the same register, or two compare, the higher-numbered
    operation wins.
 #. Header store: the low 1, 2, 4 or 8 bytes of a register at ``base + offset``, in network order.
    Bytes beyond 63 are dropped. Base ``len`` stores nothing.

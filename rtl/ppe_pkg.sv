@@ -5,7 +5,7 @@
 package ppe_pkg;
 
   // sizing
-  localparam int ALU_OPS = 2;
+  localparam int ALU_OPS = 1;
 
   // context
   localparam int CTX_W = 768;
