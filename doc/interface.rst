@@ -434,7 +434,7 @@ writes.
    * - 0x008
      - ``STATUS``
      - R
-     - 0
+     - 0x00010000
      - 5:0 packets in flight, 10:8 descriptors held, 16 ``quiet`` (none in flight)
    * - 0x00C
      - ``PASS_LIMIT``
@@ -493,7 +493,8 @@ writes.
      - 5:0 address, 9:8 tile, 12 write (1) or read (0)
 
 A write to ``MAP_CMD`` or ``UCODE_CMD`` is acknowledged only when the command is done, so the
-result registers are valid as soon as ``csr_ack`` rises. A map command takes effect in slot order
+result registers are valid as soon as ``csr_ack`` rises. A ``MAP_CMD`` write with operation 0 does
+nothing and leaves ``MAP_STATUS`` and ``MAP_RESULT`` unchanged. A map command takes effect in slot order
 with packets, as above. A microcode read copies the word into ``UCODE_DATA0`` to ``7``.
 
 Microcode may be written only while ``CONTROL.pause`` is set and ``STATUS.quiet`` reads 1. A packet
