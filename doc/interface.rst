@@ -373,7 +373,8 @@ In the final revision the atomics act on the value of an existing entry, and do 
 key is absent: 8 fetch-add, 9 fetch-and, 10 fetch-or, 11 fetch-xor, 12 exchange (value becomes the
 operand), 13 compare-exchange (the value becomes the operand if it equals the destination register's
 value before the operation). In the base revision opcodes 8 to 15 abort the packet and leave the map
-alone. Opcodes 4 to 7 do nothing.
+alone. In the final revision opcodes 14 and 15 still abort in the same way. Opcodes 4 to 7 do
+nothing.
 
 Every map operation takes effect in slot order. Any two operations on one tile's map, from packets
 or from the register port, give the results they would give if each ran alone in the order the

@@ -141,3 +141,61 @@
      .old_value      (old_value),
      .new_value      (new_value)
    );
+--- a/rtl/ppe_csr_core.sv
++++ b/rtl/ppe_csr_core.sv
+@@ -50,8 +50,8 @@
+   input  logic [255:0] mgmt_ucode_result
+ );
+ 
+-  // base revision; the final revision reads 0x50504501
+-  localparam logic [31:0] IDENTIFICATION = 32'h5050_4500;
++  // final revision, with the map atomics
++  localparam logic [31:0] IDENTIFICATION = 32'h5050_4501;
+   localparam logic [7:0] PASS_LIMIT_RESET = 8'd8;
+ 
+   // register index, byte address / 4
+--- a/rtl/ppe_tile.sv
++++ b/rtl/ppe_tile.sv
+@@ -340,23 +340,26 @@
+ 
+   // stage 3: store and map decisions on the post-ALU flag
+   logic               map_atomic;
+-  logic               map_basic;
++  logic               map_abort;
++  logic               map_issue;
+   logic               map_request;
+   logic               store_commit;
+   logic [HDR_W/8-1:0] store_commit_enable;
+   logic [META_W-1:0]  r3_meta_out;
+ 
+-  // the base revision aborts on an atomic opcode whatever its predicate
+-  assign map_atomic = r3_packet && r3_map_op[3];
+-  assign map_basic = (r3_map_op == MAP_LOOKUP) || (r3_map_op == MAP_UPDATE) || (r3_map_op == MAP_DELETE);
+-  assign map_request = r3_valid && map_basic && predicate_pass(r3_map_predicate, flag_out) && !(r3_packet && abort_in);
+-  assign store_commit = predicate_pass(r3_store_predicate, flag_out) && !abort_in && !map_atomic;
++  assign map_atomic = (r3_map_op >= MAP_FETCH_ADD) && (r3_map_op <= MAP_CMP_EXCHANGE);
++  assign map_issue = (r3_map_op == MAP_LOOKUP) || (r3_map_op == MAP_UPDATE) || (r3_map_op == MAP_DELETE) || map_atomic;
++  assign map_request = r3_valid && map_issue && predicate_pass(r3_map_predicate, flag_out) && !(r3_packet && abort_in);
++
++  // Opcodes 14 and 15 abort whatever their predicate, as every atomic opcode does in the base revision.
++  assign map_abort = r3_packet && (r3_map_op[3:1] == 3'b111);
++  assign store_commit = predicate_pass(r3_store_predicate, flag_out) && !abort_in && !map_abort;
+   assign store_commit_enable = r3_store_byte_enable & {(HDR_W/8){store_commit}};
+ 
+   always_comb begin
+     r3_meta_out = r3_meta;
+     r3_meta_out[META_FLAG] = flag_out;
+-    r3_meta_out[META_ABORT] = abort_in || map_atomic;
++    r3_meta_out[META_ABORT] = abort_in || map_abort;
+     if (r3_next_set) begin
+       r3_meta_out[META_NEXT_SET] = 1'b1;
+       r3_meta_out[META_DONE] = r3_next_done;
+@@ -408,7 +411,7 @@
+       r4_operand_select <= operand_select;
+       r4_comparand_select <= comparand_select;
+       r4_result_flag <= map_request && r3_packet;
+-      r4_result_load <= map_request && r3_packet && (r3_map_op == MAP_LOOKUP);
++      r4_result_load <= map_request && r3_packet && ((r3_map_op == MAP_LOOKUP) || map_atomic);
+       r4_result_command <= map_request && !r3_packet;
+       r4_result_destination <= r3_map_destination;
+     end

@@ -50,6 +50,7 @@ module ppe_tile_tb;
   logic [63:0]        model_values [MAP_BUCKETS][MAP_WAYS];
   bit                 model_valid [MAP_BUCKETS][MAP_WAYS];
   bit                 model_quiet = 0;
+  bit                 final_revision = 0;
 
   // coverage bins, counted only for slots sent to the tile
   int cover_alu [16][4];
@@ -79,6 +80,18 @@ module ppe_tile_tb;
   int cover_lookup_destination;
   int cover_map_predicated_off;
   int cover_key_written;
+
+  // final revision
+  int cover_packet_atomic [6][2];
+  int cover_exchange [2];
+  int cover_atomic_chain [5];
+  int cover_atomic_destination [4];
+  int cover_atomic_comparand_written;
+  int cover_atomic_operand_written;
+  int cover_atomic_store;
+  int cover_atomic_predicated_off;
+  int cover_atomic_aborted;
+  int cover_abort_never;
 
   function automatic logic [6:0] bucket_of(input logic [63:0] key);
     logic [6:0] bucket;
@@ -153,6 +166,46 @@ module ppe_tile_tb;
     endcase
   endtask
 
+  // final revision: an atomic changes the value of an entry that exists and never inserts
+  task automatic model_atomic(
+    input  logic [3:0]  op,
+    input  logic [63:0] key,
+    input  logic [63:0] operand,
+    input  logic [63:0] comparand,
+    output bit          ok,
+    output logic [63:0] old_value
+  );
+    logic [6:0] bucket;
+    int         hit;
+    bucket = bucket_of(key);
+    hit = -1;
+    for (int w = 0; w < MAP_WAYS; w++) begin
+      if (model_valid[bucket][w] && model_keys[bucket][w] == key && hit < 0) hit = w;
+    end
+    ok = (hit >= 0);
+    old_value = ok ? model_values[bucket][hit] : 64'd0;
+    if (ok) begin
+      case (op)
+        MAP_FETCH_ADD: model_values[bucket][hit] = old_value + operand;
+        MAP_FETCH_AND: model_values[bucket][hit] = old_value & operand;
+        MAP_FETCH_OR: model_values[bucket][hit] = old_value | operand;
+        MAP_FETCH_XOR: model_values[bucket][hit] = old_value ^ operand;
+        MAP_EXCHANGE: model_values[bucket][hit] = operand;
+        MAP_CMP_EXCHANGE: if (old_value == comparand) model_values[bucket][hit] = operand;
+        default: $fatal(1, "model_atomic called with map opcode %0d", op);
+      endcase
+    end
+  endtask
+
+  function automatic logic [63:0] model_entry(input logic [63:0] key);
+    logic [6:0] bucket;
+    bucket = bucket_of(key);
+    for (int w = 0; w < MAP_WAYS; w++) begin
+      if (model_valid[bucket][w] && model_keys[bucket][w] == key) return model_values[bucket][w];
+    end
+    return 64'd0;
+  endfunction
+
   function automatic logic [7:0] base_value(input logic [1:0] base, input logic [7:0] l3, input logic [7:0] l4);
     case (base)
       BASE_L3: return l3;
@@ -171,7 +224,8 @@ module ppe_tile_tb;
     output bit                 request,
     output logic [3:0]         request_op,
     output logic [63:0]        request_key,
-    output logic [63:0]        request_operand
+    output logic [63:0]        request_operand,
+    output logic [63:0]        request_comparand
   );
     logic [7:0]  header [64];
     logic [63:0] registers [4];
@@ -185,6 +239,8 @@ module ppe_tile_tb;
     bit          any_flag_write;
     logic [3:0]  map_op;
     bit          atomic;
+    bit          issue_atomic;
+    bit          stored;
     int          address;
     int          size;
     logic [1:0]  base;
@@ -197,6 +253,8 @@ module ppe_tile_tb;
     request_op = '0;
     request_key = '0;
     request_operand = '0;
+    request_comparand = '0;
+    stored = 1'b0;
 
     // header load
     field = 64'd0;
@@ -297,7 +355,9 @@ module ppe_tile_tb;
 
     // header store on the post-ALU flag and registers
     map_op = word[UC_MAP_OP_LSB +: 4];
-    atomic = (map_op >= 4'd8);
+    // the final revision issues opcodes 8 to 13 and still aborts on 14 and 15
+    issue_atomic = final_revision && (map_op >= MAP_FETCH_ADD) && (map_op <= MAP_CMP_EXCHANGE);
+    atomic = (map_op >= 4'd8) && !issue_atomic;
     next_abort = abort || atomic;
     if (word[UC_STORE_EN]) begin
       logic [63:0] data;
@@ -317,6 +377,7 @@ module ppe_tile_tb;
         for (int j = 0; j < size; j++) begin
           if (address + j < 64) header[address + j] = data[8 * (size - 1 - j) +: 8];
         end
+        stored = 1'b1;
         if (!model_quiet) begin
           cover_store[word[UC_STORE_SIZE_LSB +: 2]][base]++;
           if (address < 64 && address + size > 64) cover_store_straddle++;
@@ -328,13 +389,16 @@ module ppe_tile_tb;
     // map operation
     if (atomic) begin
       if (!model_quiet) cover_atomic++;
-    end else if (map_op >= 4'd4) begin
+      if (!model_quiet && word[UC_MAP_PRED_LSB +: 2] == PRED_NEVER) cover_abort_never++;
+    end else if (map_op >= 4'd4 && !issue_atomic) begin
       if (!model_quiet) cover_map_nop++;
     end else if (map_op != MAP_NONE) begin
       if (!predicate_holds(word[UC_MAP_PRED_LSB +: 2], next_flag)) begin
         if (!model_quiet) cover_map_predicated_off++;
+        if (!model_quiet && issue_atomic) cover_atomic_predicated_off++;
       end else if (abort) begin
         if (!model_quiet) cover_map_aborted++;
+        if (!model_quiet && issue_atomic) cover_atomic_aborted++;
       end else begin
         bit          ok;
         logic [1:0]  status;
@@ -344,8 +408,22 @@ module ppe_tile_tb;
         request_key = next_registers[word[UC_MAP_KEY_LSB +: 2]];
         request_operand = next_registers[word[UC_MAP_VALUE_LSB +: 2]];
         if (any_register_write[word[UC_MAP_KEY_LSB +: 2]] && !model_quiet) cover_key_written++;
-        model_map(map_op, request_key, request_operand, ok, status, old_value);
-        if (!model_quiet) cover_packet_map[int'(map_op)][status]++;
+        if (issue_atomic) begin
+          request_comparand = next_registers[word[UC_MAP_DST_LSB +: 2]];
+          model_atomic(map_op, request_key, request_operand, request_comparand, ok, old_value);
+          next_registers[word[UC_MAP_DST_LSB +: 2]] = old_value;
+          if (!model_quiet) begin
+            cover_packet_atomic[int'(map_op) - 8][ok]++;
+            if (map_op == MAP_CMP_EXCHANGE && ok) cover_exchange[old_value == request_comparand]++;
+            cover_atomic_destination[word[UC_MAP_DST_LSB +: 2]]++;
+            if (any_register_write[word[UC_MAP_DST_LSB +: 2]]) cover_atomic_comparand_written++;
+            if (any_register_write[word[UC_MAP_VALUE_LSB +: 2]]) cover_atomic_operand_written++;
+            if (stored) cover_atomic_store++;
+          end
+        end else begin
+          model_map(map_op, request_key, request_operand, ok, status, old_value);
+          if (!model_quiet) cover_packet_map[int'(map_op)][status]++;
+        end
         next_flag = ok;
         if (map_op == MAP_LOOKUP) begin
           next_registers[word[UC_MAP_DST_LSB +: 2]] = old_value;
@@ -378,7 +456,8 @@ module ppe_tile_tb;
     output bit                request,
     output logic [3:0]        request_op,
     output logic [63:0]       request_key,
-    output logic [63:0]       request_operand
+    output logic [63:0]       request_operand,
+    output logic [63:0]       request_comparand
   );
     logic [1:0] kind;
     bit         selected;
@@ -394,10 +473,11 @@ module ppe_tile_tb;
     request_op = '0;
     request_key = '0;
     request_operand = '0;
+    request_comparand = '0;
     case (kind)
       SLOT_PACKET: begin
         if (!model_microcode_written[address]) $fatal(1, "testbench sends a packet to unwritten microcode %0d", address);
-        model_packet(model_microcode[address], ctx, meta, ctx_out, meta_out, request, request_op, request_key, request_operand);
+        model_packet(model_microcode[address], ctx, meta, ctx_out, meta_out, request, request_op, request_key, request_operand, request_comparand);
       end
       SLOT_UCODE: begin
         if (!selected) begin
@@ -452,6 +532,7 @@ module ppe_tile_tb;
     logic [3:0]  op;
     logic [63:0] key;
     logic [63:0] operand;
+    logic [63:0] comparand;
     string       label;
   } expected_request_t;
 
@@ -482,6 +563,27 @@ module ppe_tile_tb;
       end
     end
     return text;
+  endfunction
+
+  // final revision: atomics on one key at distances 1 to 4, as seen at the map unit
+  int          recent_cycle [4] = '{default: -100};
+  logic [63:0] recent_key [4];
+  bit          recent_atomic [4];
+
+  function automatic void cover_chain(input logic [3:0] op, input logic [63:0] key);
+    bit atomic;
+    atomic = (op >= MAP_FETCH_ADD);
+    for (int i = 0; i < 4; i++) begin
+      if (atomic && recent_atomic[i] && recent_key[i] == key && cycle - recent_cycle[i] <= 4) cover_atomic_chain[cycle - recent_cycle[i]]++;
+    end
+    for (int i = 3; i > 0; i--) begin
+      recent_cycle[i] = recent_cycle[i-1];
+      recent_key[i] = recent_key[i-1];
+      recent_atomic[i] = recent_atomic[i-1];
+    end
+    recent_cycle[0] = cycle;
+    recent_key[0] = key;
+    recent_atomic[0] = atomic;
   endfunction
 
   task automatic check_outputs();
@@ -521,7 +623,10 @@ module ppe_tile_tb;
           report_error($sformatf("%s: no map request", request.label));
         end else if (request_op !== request.op || request_key !== request.key || request_operand !== request.operand) begin
           report_error($sformatf("%s: map request op %0d key %h operand %h, expected op %0d key %h operand %h", request.label, request_op, request_key, request_operand, request.op, request.key, request.operand));
+        end else if (final_revision && request.op >= MAP_FETCH_ADD && dut.u_map.request_comparand !== request.comparand) begin
+          report_error($sformatf("%s: map request comparand %h, expected %h", request.label, dut.u_map.request_comparand, request.comparand));
         end
+        if (final_revision) cover_chain(request.op, request.key);
       end else if (request_valid !== 1'b0) begin
         report_error("map request without a slot that makes one");
       end
@@ -542,7 +647,8 @@ module ppe_tile_tb;
     logic [3:0]        request_op;
     logic [63:0]       request_key;
     logic [63:0]       request_operand;
-    model_slot(ctx, meta, ctx_out, meta_out, has_request, request_op, request_key, request_operand);
+    logic [63:0]       request_comparand;
+    model_slot(ctx, meta, ctx_out, meta_out, has_request, request_op, request_key, request_operand, request_comparand);
     slot.due = cycle + LATENCY;
     slot.ctx = ctx_out;
     slot.meta = meta_out;
@@ -553,6 +659,7 @@ module ppe_tile_tb;
       request.op = request_op;
       request.key = request_key;
       request.operand = request_operand;
+      request.comparand = request_comparand;
       request.label = label;
       expected_requests.push_back(request);
     end
@@ -719,9 +826,10 @@ module ppe_tile_tb;
     logic [3:0]        op;
     logic [63:0]       key;
     logic [63:0]       operand;
+    logic [63:0]       comparand;
     /* verilator lint_on UNUSEDSIGNAL */
     model_quiet = 1'b1;
-    model_packet(word, ctx, meta, ctx_out, meta_out, request, op, key, operand);
+    model_packet(word, ctx, meta, ctx_out, meta_out, request, op, key, operand, comparand);
     model_quiet = 1'b0;
     if (register < 4) actual = ctx_out[HDR_W + 64*register +: 64];
     else if (register == 4) actual = {63'd0, meta_out[META_FLAG]};
@@ -990,6 +1098,157 @@ module ppe_tile_tb;
     drain();
   endtask
 
+  // final revision: atomics through the tile
+
+  function automatic int atomic_count(input bit found);
+    int count;
+    count = 0;
+    for (int op = 0; op < 6; op++) count += cover_packet_atomic[op][found];
+    return count;
+  endfunction
+
+  // compares the model's result for the slot just sent with a value worked by hand
+  task automatic expect_result(input int register, input logic [63:0] value, input bit flag, input string label);
+    expected_slot_t slot;
+    slot = expected_slots[$];
+    if (slot.ctx[HDR_W + 64*register +: 64] !== value || slot.meta[META_FLAG] !== flag) begin
+      report_error($sformatf("model check %s: R%0d %h flag %b, expected %h flag %b", label, register, slot.ctx[HDR_W + 64*register +: 64], slot.meta[META_FLAG], value, flag));
+    end
+  endtask
+
+  // a packet at a fixed microcode address with the key in R0, the operand in R1 and the comparand in R2
+  task automatic send_atomic(input logic [5:0] address, input logic [63:0] key, input string label);
+    logic [63:0]       comparand;
+    logic [META_W-1:0] meta;
+    comparand = ($urandom_range(0, 1) == 0) ? model_entry(key) : random64();
+    meta = plain_meta(1'($urandom()));
+    meta[META_ADDR_LSB +: 6] = address;
+    send(make_ctx(random_header(), key, ($urandom_range(0, 3) == 0) ? 64'($urandom_range(0, 3)) : random64(), comparand, random64()), meta, label);
+  endtask
+
+  task automatic test_atomics();
+    logic [63:0]        key;
+    logic [63:0]        absent;
+    logic [63:0]        keys [5];
+    logic [6:0]         bucket;
+    logic [UCODE_W-1:0] word;
+
+    // one entry through every opcode, each result worked by hand
+    key = random64();
+    absent = random64();
+    map_command(MGMT_UPDATE, key, 64'd100, "atomic entry insert");
+    run_word(word_map(MAP_FETCH_ADD, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'd5, random64(), random64()), plain_meta(1'b0), "fetch-add");
+    expect_result(2, 64'd100, 1'b1, "fetch-add");
+    run_word(word_map(MAP_FETCH_AND, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'h0f, random64(), random64()), plain_meta(1'b0), "fetch-and");
+    expect_result(2, 64'd105, 1'b1, "fetch-and");
+    run_word(word_map(MAP_FETCH_OR, 2'd0, 2'd1, 2'd3, PRED_ALWAYS), make_ctx(random_header(), key, 64'h30, random64(), random64()), plain_meta(1'b0), "fetch-or");
+    expect_result(3, 64'h09, 1'b1, "fetch-or");
+    run_word(word_map(MAP_FETCH_XOR, 2'd0, 2'd1, 2'd1, PRED_ALWAYS), make_ctx(random_header(), key, 64'hff, random64(), random64()), plain_meta(1'b0), "fetch-xor into the operand register");
+    expect_result(1, 64'h39, 1'b1, "fetch-xor");
+    run_word(word_map(MAP_EXCHANGE, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'd7, random64(), random64()), plain_meta(1'b0), "exchange");
+    expect_result(2, 64'hc6, 1'b1, "exchange");
+    run_word(word_map(MAP_CMP_EXCHANGE, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'd50, 64'd6, random64()), plain_meta(1'b0), "compare-exchange that keeps the value");
+    expect_result(2, 64'd7, 1'b1, "compare-exchange that keeps the value");
+    run_word(word_map(MAP_CMP_EXCHANGE, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'd50, 64'd7, random64()), plain_meta(1'b0), "compare-exchange that writes");
+    expect_result(2, 64'd7, 1'b1, "compare-exchange that writes");
+    run_word(word_map(MAP_LOOKUP, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, random64(), random64(), random64()), plain_meta(1'b0), "lookup after the atomics");
+    expect_result(2, 64'd50, 1'b1, "lookup after the atomics");
+
+    // an absent key gives 0 and a clear flag, and is not inserted
+    run_word(word_map(MAP_FETCH_ADD, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), absent, 64'd1, random64(), random64()), plain_meta(1'b1), "fetch-add of an absent key");
+    expect_result(2, 64'd0, 1'b0, "fetch-add of an absent key");
+    run_word(word_map(MAP_CMP_EXCHANGE, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), absent, 64'd1, 64'd0, random64()), plain_meta(1'b1), "compare-exchange of an absent key");
+    expect_result(2, 64'd0, 1'b0, "compare-exchange of an absent key");
+    map_command(MGMT_LOOKUP, absent, 64'd0, "absent key still absent");
+    drain();
+
+    // every opcode on a full bucket and on a key missing from it, into every register
+    bucket = 7'($urandom());
+    for (int k = 0; k < 5; k++) keys[k] = key_in_bucket(bucket);
+    for (int k = 0; k < 4; k++) map_command(MGMT_UPDATE, keys[k], random64(), "atomic bucket insert");
+    for (int op = 8; op < 14; op++) begin
+      for (int k = 0; k < 5; k++) begin
+        for (int destination = 0; destination < 4; destination++) begin
+          logic [63:0] registers [4];
+          logic [1:0]  key_register;
+          logic [1:0]  operand_register;
+          for (int r = 0; r < 4; r++) registers[r] = random64();
+          key_register = 2'($urandom());
+          operand_register = 2'($urandom());
+          registers[destination] = ($urandom_range(0, 1) == 0) ? model_entry(keys[k]) : random64();
+          registers[key_register] = keys[k];
+          run_word(word_map(4'(op), key_register, operand_register, 2'(destination), PRED_ALWAYS), make_ctx(random_header(), registers[0], registers[1], registers[2], registers[3]), plain_meta(1'($urandom())), $sformatf("atomic %0d key %0d into R%0d", op, k, destination));
+        end
+      end
+    end
+    for (int k = 0; k < 5; k++) map_command(MGMT_LOOKUP, keys[k], random64(), "bucket after the atomics");
+    drain();
+
+    // operand and comparand from the ALU, predicate on the flag the ALU sets
+    for (int trial = 0; trial < 32; trial++) begin
+      logic [63:0] current;
+      logic [3:0]  op;
+      current = model_entry(keys[trial % 5]);
+      op = (trial % 2 == 0) ? MAP_CMP_EXCHANGE : 4'(MAP_FETCH_ADD + (trial / 2) % 6);
+      if (trial % 4 < 2) begin
+        word = word_alu(0, ALU_ADD, 2'd3, SRC_IMM, 2'd0, PRED_ALWAYS, 32'd1);
+      end else begin
+        word = word_alu(0, ALU_ADD, 2'd1, SRC_IMM, 2'd0, PRED_ALWAYS, $urandom());
+      end
+      word = word | word_alu(1, ALU_CMP_SET, 2'd2, SRC_IMM, 2'd0, PRED_ALWAYS, 32'd1) | word_map(op, 2'd0, 2'd1, 2'd3, 2'((trial / 2) % 4));
+      run_word(word, make_ctx(random_header(), keys[trial % 5], random64(), 64'($urandom_range(0, 1)), current - 64'($urandom_range(0, 1) + 1)), plain_meta(1'($urandom())), $sformatf("atomic %0d on ALU results %0d", op, trial));
+    end
+    drain();
+
+    // atomics on one key back to back and at distances 2 to 4, also against updates, deletes and commands
+    for (int a = 0; a < 6; a++) write_microcode(6'(48 + a), word_map(4'(MAP_FETCH_ADD + a), 2'd0, 2'd1, 2'd2, PRED_ALWAYS), "atomic word");
+    write_microcode(6'd54, word_map(MAP_UPDATE, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), "update word");
+    write_microcode(6'd55, word_map(MAP_DELETE, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), "delete word");
+    drain();
+    for (int distance = 1; distance <= 4; distance++) begin
+      for (int trial = 0; trial < 24; trial++) begin
+        logic [63:0] chain_key;
+        chain_key = keys[$urandom_range(0, 4)];
+        if (trial % 8 == 7) begin
+          send_atomic(($urandom_range(0, 1) == 0) ? 6'd54 : 6'd55, chain_key, "race update or delete");
+        end else if (trial % 8 == 6) begin
+          map_command(($urandom_range(0, 1) == 0) ? MGMT_UPDATE : MGMT_LOOKUP, chain_key, random64(), "race command");
+        end else begin
+          send_atomic(6'(48 + $urandom_range(0, 5)), chain_key, "race first atomic");
+        end
+        for (int gap = 1; gap < distance; gap++) begin
+          if ($urandom_range(0, 1) == 0) send(random_ctx(), command_meta(SLOT_IDLE, 3'd0, 6'd0, 4'b0000), "race gap");
+          else send_atomic(6'(48 + $urandom_range(0, 5)), random64(), "race gap on another key");
+        end
+        send_atomic(6'(48 + $urandom_range(0, 5)), chain_key, $sformatf("race atomic at %0d", distance));
+      end
+    end
+    for (int n = 0; n < 200; n++) send_atomic(6'(48 + $urandom_range(0, 5)), keys[$urandom_range(0, 1)], "atomic burst");
+    for (int k = 0; k < 5; k++) map_command(MGMT_LOOKUP, keys[k], random64(), "bucket after the races");
+    drain();
+
+    // no request from an aborted or predicated-off atomic, and a store beside one that issues
+    map_command(MGMT_UPDATE, key, 64'd1000, "atomic entry rewrite");
+    run_word(word_map(MAP_FETCH_ADD, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'd1, 64'd77, random64()), packet_meta(6'd0, 1'b1, 1'b1, 8'd14, 8'd34, 16'd100), "atomic of an aborted packet");
+    expect_result(2, 64'd77, 1'b1, "atomic of an aborted packet");
+    for (int predicate = 1; predicate < 4; predicate++) begin
+      run_word(word_map(MAP_EXCHANGE, 2'd0, 2'd1, 2'd2, 2'(predicate)), make_ctx(random_header(), key, random64(), random64(), random64()), plain_meta(predicate == int'(PRED_NOT_FLAG)), $sformatf("atomic predicated off %0d", predicate));
+    end
+    run_word(word_store(2'd3, BASE_ABS, 6'd8, 2'd2, PRED_ALWAYS) | word_map(MAP_FETCH_ADD, 2'd0, 2'd1, 2'd2, PRED_ALWAYS), make_ctx(random_header(), key, 64'd1, random64(), random64()), plain_meta(1'b0), "store beside fetch-add");
+    expect_result(2, 64'd1000, 1'b1, "store beside fetch-add");
+    map_command(MGMT_LOOKUP, key, 64'd0, "one fetch-add landed");
+
+    // opcodes 14 and 15 abort whatever their predicate, with no store and no map operation
+    for (int op = 14; op < 16; op++) begin
+      for (int predicate = 0; predicate < 4; predicate++) begin
+        word = word_alu(0, ALU_ADD, 2'd1, SRC_IMM, 2'd0, PRED_ALWAYS, 32'd9) | word_store(2'd3, BASE_ABS, 6'd8, 2'd1, PRED_ALWAYS) | word_map(4'(op), 2'd0, 2'd1, 2'd2, 2'(predicate));
+        run_word(word, make_ctx(random_header(), key, random64(), random64(), random64()), plain_meta(1'($urandom())), $sformatf("map opcode %0d predicate %0d", op, predicate));
+      end
+    end
+    map_command(MGMT_LOOKUP, key, 64'd0, "opcodes 14 and 15 left the entry alone");
+    drain();
+  endtask
+
   // random traffic
 
   logic [63:0] key_pool [12];
@@ -997,6 +1256,11 @@ module ppe_tile_tb;
   function automatic logic [63:0] pool_or_random();
     if ($urandom_range(0, 3) != 0) return key_pool[$urandom_range(0, 11)];
     return random64();
+  endfunction
+
+  function automatic logic [3:0] random_issued_op();
+    if ($urandom_range(0, 1) == 0) return 4'($urandom_range(1, 3));
+    return 4'($urandom_range(MAP_FETCH_ADD, MAP_CMP_EXCHANGE));
   endfunction
 
   function automatic logic [UCODE_W-1:0] random_word();
@@ -1012,7 +1276,7 @@ module ppe_tile_tb;
     if ($urandom_range(0, 2) == 0) word = word | word_store(2'($urandom()), 2'($urandom()), 6'($urandom()), 2'($urandom()), 2'($urandom()));
     choice = $urandom_range(0, 99);
     if (choice < 70) begin
-      word = word | word_map(4'($urandom_range(1, 3)), 2'($urandom()), 2'($urandom()), 2'($urandom()), ($urandom_range(0, 2) == 0) ? 2'($urandom()) : PRED_ALWAYS);
+      word = word | word_map(final_revision ? random_issued_op() : 4'($urandom_range(1, 3)), 2'($urandom()), 2'($urandom()), 2'($urandom()), ($urandom_range(0, 2) == 0) ? 2'($urandom()) : PRED_ALWAYS);
     end else if (choice < 75) begin
       word = word | word_map(4'($urandom_range(4, 15)), 2'($urandom()), 2'($urandom()), 2'($urandom()), 2'($urandom()));
     end
@@ -1138,6 +1402,22 @@ module ppe_tile_tb;
     end
     require(cover_packet_map[int'(MAP_UPDATE)][MAP_FULL], "packet update of a full bucket");
     require(cover_command_map[int'(MAP_UPDATE)][MAP_FULL], "command update of a full bucket");
+    if (final_revision) begin
+      for (int op = 0; op < 6; op++) begin
+        require(cover_packet_atomic[op][1], $sformatf("atomic opcode %0d on a present key", op + 8));
+        require(cover_packet_atomic[op][0], $sformatf("atomic opcode %0d on an absent key", op + 8));
+      end
+      require(cover_exchange[0], "compare-exchange that keeps the value");
+      require(cover_exchange[1], "compare-exchange that writes the operand");
+      for (int distance = 1; distance <= 4; distance++) require(cover_atomic_chain[distance], $sformatf("atomics on one key at distance %0d", distance));
+      for (int r = 0; r < 4; r++) require(cover_atomic_destination[r], $sformatf("atomic result into R%0d", r));
+      require(cover_atomic_comparand_written, "comparand from an ALU result");
+      require(cover_atomic_operand_written, "atomic operand from an ALU result");
+      require(cover_atomic_store, "store beside an issued atomic");
+      require(cover_atomic_predicated_off, "atomic predicated off");
+      require(cover_atomic_aborted, "atomic of an aborted packet");
+      require(cover_abort_never, "opcode 14 or 15 predicated off");
+    end
   endfunction
 
   // main
@@ -1148,6 +1428,7 @@ module ppe_tile_tb;
     in_meta = '0;
     rst_n = 1'b0;
     for (int a = 0; a < UCODE_DEPTH; a++) model_microcode_written[a] = 1'b0;
+    final_revision = $test$plusargs("final");
     @(negedge clk);
     apply_reset();
 
@@ -1163,12 +1444,14 @@ module ppe_tile_tb;
     test_idle();
     test_map_commands();
     test_packet_maps();
+    if (final_revision) test_atomics();
     test_random(RANDOM_SLOTS);
     test_reset();
     drain();
 
     if (expected_slots.size() != 0 || expected_requests.size() != 0) report_error("slots left unchecked at the end");
     check_coverage();
+    if (final_revision) $display("final revision: %0d atomics on present keys, %0d on absent keys", atomic_count(1), atomic_count(0));
     $display("checked %0d slots and %0d map requests, %0d errors, %0d coverage holes", checked_slots, checked_requests, errors, coverage_holes);
     if (errors == 0 && coverage_holes == 0) begin
       $display("UNIT PASS");

@@ -37,7 +37,7 @@ if ! verilator --binary --timing --assert -j 4 \
 fi
 
 status=0
-"$build/obj/ppe_tile_tb" "+verilator+seed+$seed" > "$build/run.log" 2>&1 || status=$?
+"$build/obj/ppe_tile_tb" "+verilator+seed+$seed" "$@" > "$build/run.log" 2>&1 || status=$?
 cat "$build/run.log"
 
 if [ "$status" -ne 0 ] || ! grep -q '^UNIT PASS' "$build/run.log"; then
