@@ -1,0 +1,53 @@
+# Flow settings of the PPE top level. The calling make gives TOP_NETLIST, TOP_FLOW_SDC,
+# TOP_TILE_LEF and TOP_TILE_LIB.
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_REPO := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = ppe
+export DESIGN_NICKNAME = ppe
+export PLATFORM = asap7
+
+# libraries
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export ADDITIONAL_LEFS = $(abspath $(TOP_TILE_LEF)) $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(abspath $(TOP_TILE_LIB)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Cells kept out of repair, in place of the platform's list: flops and clock gates stay LVT, and
+# the flop swap has a scan twin only for DFFHQN.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
+                                 DFFHQN*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDFL*
+
+# netlist and constraints
+# TOP_FLOW_SDC is the functional SDC with scan_en left free.
+export SYNTH_NETLIST_FILES = $(abspath $(TOP_NETLIST))
+export SDC_FILE = $(abspath $(TOP_FLOW_SDC))
+
+# floorplan
+export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_TILE_LEF))
+export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_TILE_LEF))
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export PRE_TAPCELL_TCL = $(TOP_FLOW_DIR)/keepout.tcl
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# scan
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+
+# routing layers: signals to M7, M8 and M9 for power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.75
+export SKIP_REPORT_METRICS = 1
+
+# reports
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

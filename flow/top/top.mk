@@ -1,0 +1,172 @@
+# Top level (ppe): make targets
+
+# The tile's placed database comes from the tile's own build (TILE_BUILD in the Makefile).
+TOP_REV = $(if $(REV),$(REV),base)
+TOP_DIR ?= build/top$(if $(filter final,$(TOP_REV)),-final)
+TOP_TILE_DIR ?= $(if $(TILE_BUILD),$(TILE_BUILD),build/tile)
+TOP_TILE_STAGE ?= 3_place
+TOP_TILE_DB ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).odb
+TOP_TILE_DEF ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).def
+TOP_TILE_SDC ?= constraints/ppe_tile_func.sdc
+TOP_FILE_LIST ?= rtl/ppe.f
+TOP_CORNERS = ss tt ff
+
+include tools/top_flow.mk
+
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
+TOP_FLOW_FILES = flow/top/config.mk $(foreach hook,outline pins macros keepout pdn scan_swap scan_stitch layer_rc write_def,flow/top/$(hook).tcl)
+TOP_SDC = constraints/ppe_func.sdc constraints/ppe_shift.sdc
+
+# Stamps: each holds the hash of a stage's inputs and settings, and is rewritten only when that
+# changes, so a stage redoes on content and never on dates.
+define top_stamp
+$(TOP_DIR)/stamps/$(1).sha1: top-always $(filter $(TOP_DIR)/%,$(2))
+	@mkdir -p $$(@D)
+	@{ sha1sum $(2) && echo '$(3)'; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+.PHONY: top-always
+top-always:
+
+# synthesis
+TOP_RTL = $(TOP_FILE_LIST) $(shell grep -v '^\s*\(#\|$$\)' $(TOP_FILE_LIST) 2>/dev/null)
+$(eval $(call top_stamp,synth,$(TOP_RTL) constraints/ppe_func.sdc tools/top_synth.tcl,$(TOP_SYNTH)))
+
+$(TOP_DIR)/synth/ppe.v: $(TOP_DIR)/stamps/synth.sha1
+	$(TOP_SYNTH) $(TOP_FILE_LIST) constraints/ppe_func.sdc $(TOP_DIR)/synth > $(TOP_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
+	@tail -8 $(TOP_DIR)/synth.log
+
+.PHONY: top-synth
+top-synth: $(TOP_DIR)/synth/ppe.v
+
+# tile views
+# The tile's timing views are written one corner a session, from its functional SDC without the
+# set_driving_cell lines, which would count the driver into every arc, and with scan_en left free,
+# so that the views keep the scan arcs for the top's shift mode. The abstract comes with the slow
+# view.
+TOP_VIEWS = $(TOP_DIR)/views
+TOP_VT_LIBS = $(foreach vt,LVT SLVT,$(wildcard $(TOP_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))
+TOP_TILE_MACRO_LIBS = $(TOP_LIB_DIR)/fakeregfile_128x64.lib $(TOP_LIB_DIR)/fakeram7_64x256.lib
+TOP_VIEW_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                $(foreach vt,L SL R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef
+top_corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
+
+$(eval $(call top_stamp,views,$(TOP_TILE_DB) $(TOP_TILE_SDC) flow/top/tile_views.tcl,$(TOP_PNR)))
+
+# Under the Makefile, the tile's own targets build the stage that the views are taken from.
+TOP_TILE_TARGET = $(if $(TILE_STAMPS),$(if $(filter 3_3_place_gp,$(TOP_TILE_STAGE)),gplace-tile,place-tile))
+
+$(TOP_DIR)/stamps/views.sha1: | $(TOP_TILE_TARGET)
+
+$(TOP_VIEWS)/ppe_tile_views.sdc: $(TOP_DIR)/stamps/views.sha1
+	@mkdir -p $(@D)
+	grep -v -e '^\s*set_driving_cell' -e '^\s*set_case_analysis 0 \[get_ports scan_en\]' $(TOP_TILE_SDC) > $@
+
+$(TOP_VIEWS)/ppe_tile_%.lib: $(TOP_VIEWS)/ppe_tile_views.sdc
+	@echo "tile view $* from $(TOP_TILE_DB)"
+	@VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TILE_DB=$(TOP_TILE_DB) TILE_SDC=$< \
+	VIEW_LIBS="$(call TOP_VT_LIBS,$(call top_corner_name,$*)) $(TOP_TILE_MACRO_LIBS)" \
+	VIEW_LEFS="$(TOP_VIEW_LEFS)" PLATFORM_DIR=$(TOP_PLATFORM) VIEW_LEF=$(if $(filter ss,$*),1,0) \
+	  $(TOP_PNR) flow/top/tile_views.tcl > $(TOP_VIEWS)/ppe_tile_$*.log 2>&1 \
+	  || { tail -20 $(TOP_VIEWS)/ppe_tile_$*.log; exit 1; }
+
+$(TOP_VIEWS)/ppe_tile.lef: $(TOP_VIEWS)/ppe_tile_ss.lib
+
+.PHONY: top-views
+top-views: $(TOP_VIEWS)/ppe_tile.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/ppe_tile_$(corner).lib)
+
+# floorplan and placement
+# The flow runs afresh in its own folder whenever an input changes; each stage's database is
+# saved beside it as ODB and DEF.
+TOP_RUN = $(TOP_DIR)/flow
+TOP_RESULTS = $(TOP_RUN)/results/asap7/ppe/base
+TOP_PLACE_INPUTS = $(TOP_DIR)/synth/ppe.v $(TOP_VIEWS)/ppe_tile.lef $(TOP_VIEWS)/ppe_tile_ss.lib \
+                   $(TOP_FLOW_FILES) $(TOP_SDC)
+$(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_FLOW)))
+
+# The flow reads the functional SDC with scan_en left free, so that it repairs the shift paths' hold too.
+$(TOP_DIR)/place/ppe.odb: $(TOP_DIR)/stamps/place.sha1
+	rm -rf $(TOP_RUN)
+	mkdir -p $(TOP_RUN)
+	grep -v '^\s*set_case_analysis 0 \[get_ports scan_en\]' constraints/ppe_func.sdc > $(TOP_RUN)/ppe_flow.sdc
+	$(TOP_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP_RUN)) \
+	  TOP_NETLIST=$(TOP_DIR)/synth/ppe.v TOP_FLOW_SDC=$(TOP_RUN)/ppe_flow.sdc TOP_TILE_LEF=$(TOP_VIEWS)/ppe_tile.lef \
+	  TOP_TILE_LIB=$(TOP_VIEWS)/ppe_tile_ss.lib place > $(TOP_DIR)/place.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/place.log; exit 1; }
+	mkdir -p $(TOP_DIR)/floorplan $(TOP_DIR)/place
+	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/floorplan/ppe.odb
+	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/place/ppe.odb
+	DB=$(TOP_DIR)/floorplan/ppe.odb DEF=$(TOP_DIR)/floorplan/ppe.def $(TOP_PNR) flow/top/write_def.tcl > /dev/null
+	DB=$(TOP_DIR)/place/ppe.odb DEF=$(TOP_DIR)/place/ppe.def $(TOP_PNR) flow/top/write_def.tcl > /dev/null
+
+$(TOP_DIR)/place/ppe.def: $(TOP_DIR)/place/ppe.odb
+
+.PHONY: top-place
+top-place: $(TOP_DIR)/place/ppe.def
+
+# placed timing at the slow corner
+$(eval $(call top_stamp,timing,flow/top/place_timing.tcl constraints/ppe_func.sdc,$(TOP_PNR)))
+
+$(TOP_DIR)/place/timing_ss.rpt: $(TOP_DIR)/place/ppe.odb $(TOP_DIR)/stamps/timing.sha1
+	@echo "placed timing at the slow corner"
+	@DB=$< REPORT=$@ SDC=constraints/ppe_func.sdc \
+	LIBS="$(call TOP_VT_LIBS,SS) $(TOP_LIB_DIR)/fakeregfile_64x64.lib $(TOP_VIEWS)/ppe_tile_ss.lib" \
+	PLATFORM_DIR=$(TOP_PLATFORM) $(TOP_PNR) flow/top/place_timing.tcl > $(TOP_DIR)/place/timing_ss.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/place/timing_ss.log; exit 1; }
+	@sed -n '1,/^$$/p' $@ | head -7
+
+.PHONY: top-timing
+top-timing: $(TOP_DIR)/place/timing_ss.rpt
+
+# supply sources for sign-off's IR-drop check
+$(eval $(call top_stamp,sources,flow/top/power_sources.tcl,$(TOP_PNR)))
+
+$(TOP_DIR)/power_sources.toml: $(TOP_DIR)/place/ppe.odb $(TOP_DIR)/stamps/sources.sha1
+	DB=$< OUT=$@ $(TOP_PNR) flow/top/power_sources.tcl > $(TOP_DIR)/power_sources.log 2>&1 \
+	  || { tail -20 $(TOP_DIR)/power_sources.log; exit 1; }
+
+.PHONY: top-power-sources
+top-power-sources: $(TOP_DIR)/power_sources.toml
+
+# floorplan checks on the placed top and tile, and once on a bad input that must fail
+TOP_CHECK_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L SL R,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(foreach macro,fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256,$(TOP_PLATFORM)/lef/$(macro).lef)
+TOP_CHECK = openroad -exit -no_splash -no_init checks/floorplan_check.tcl
+
+.PHONY: check-floorplan check-floorplan-top check-floorplan-tile check-floorplan-fault
+check-floorplan: check-floorplan-top check-floorplan-tile
+
+check-floorplan-top: $(TOP_DIR)/place/ppe.def
+	CHECK_LEVEL=top CHECK_DEF=$< CHECK_LEFS="$(TOP_CHECK_LEFS) $(TOP_VIEWS)/ppe_tile.lef" \
+	CHECK_SETTINGS=flow/top/config.mk $(TOP_CHECK)
+
+check-floorplan-tile: | $(TOP_TILE_TARGET)
+	CHECK_LEVEL=tile CHECK_REV=$(TOP_REV) CHECK_DEF=$(TOP_TILE_DEF) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	CHECK_SETTINGS=flow/tile/config.mk $(TOP_CHECK)
+
+# The bad input is the placed top with its keep-out moved 8 um east, 2 um from the tiles. The check
+# must fail, and on the keep-out.
+check-floorplan-fault: $(TOP_VIEWS)/ppe_tile.lef
+	@mkdir -p $(TOP_DIR)/fault
+	CHECK_LEVEL=top CHECK_DEF=tests/cases/floorplan_keepout_moved.def \
+	CHECK_LEFS="$(TOP_CHECK_LEFS) $(TOP_VIEWS)/ppe_tile.lef" \
+	CHECK_SETTINGS=flow/top/config.mk $(TOP_CHECK) > $(TOP_DIR)/fault/check.log 2>&1; \
+	status=$$?; cat $(TOP_DIR)/fault/check.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-fault: the check passed a bad floorplan"; exit 1; fi; \
+	grep -q '^FAIL keepout' $(TOP_DIR)/fault/check.log \
+	  || { echo "check-floorplan-fault: the check failed, but not on the keep-out"; exit 1; }
+	@echo "check-floorplan-fault: the check failed on the moved keep-out, as it must"
+
+# continuous integration
+# CI takes the tile only through global placement, so the top is built on that stage's views.
+.PHONY: top-ci
+top-ci:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_TILE_STAGE=3_3_place_gp \
+	  check-floorplan-fault check-floorplan-top check-floorplan-tile
+
+ci: top-ci
