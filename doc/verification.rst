@@ -1,0 +1,306 @@
+PPE verification
+================
+
+The top-level testbench drives the PPE only through its ports and checks every verdict and every
+register read against a reference model written from the PPE interface specification. It was
+written from that document alone, without the RTL's internals, and it is the bench that the
+sign-off command builds and runs on the RTL, the netlists and the mutants.
+
+How the bench works
+-------------------
+
+The reference model (``model/ppe_model_pkg.sv``) is a package of classes. ``ppe_parse`` does the
+header extraction, with the flow hash and the sum of the IPv4 header words past the window.
+``ppe_word`` assembles microcode words from their fields. ``ppe_map`` is one tile's 4-way map, and
+``ppe_model`` runs a packet pass by pass on the four maps and forms the verdict with the checksum
+rewrite. It also answers register-port map commands. The model knows nothing of timing: a packet
+runs whole, or pass by pass in an order that the test gives it.
+
+The bench (``tb/ppe_tb.sv`` with ``tb/ppe_tb_stimulus.svh`` and ``tb/ppe_tb_tests.svh``) is a class,
+``ppe_bench``, that reaches the design through a virtual interface. Its methods are not inlined by the
+simulator, which keeps the build near 40 s. The module ``ppe_tb`` holds the clocks, the design as
+``dut`` and a few processes that call the class at each edge. The resets are copied into the
+module's own variables before they reach the design, because the simulator's scheduler does not
+settle when a class drives an asynchronous reset through the interface.
+
+Every descriptor gets a unique handle. When the design takes it, the bench records the cycle, files
+the handle under its flow hash, and in most tests runs the model on it at once, in arrival order.
+When a verdict is taken the bench finds the packet by its handle, checks that no older packet of the
+same flow is still waiting, and compares action, queue, length, handle and all 64 header bytes with
+the model. Where packets of different flows meet on one map entry, arrival order is not enough, so
+those tests keep the verdicts and check them afterwards against the model run in slot order.
+
+A register model shadows every register. Map commands go through it to the model's maps, so the
+status and result of each command are compared exactly. Reads taken while packets move are held to
+what can have moved meanwhile (``VERDICTS`` and ``ABORTS`` between their values at the request and at
+the acknowledgement, ``STATUS`` within its field ranges with ``quiet`` matching the count).
+
+The runs pass ``+test=NAME`` and, for the random runs, ``+seed=N``. The sign-off command adds
+``+period_ns=0.840`` for ``clk``. ``csr_clk`` runs at 5.0 ns with a start phase taken from the seed and
+plus or minus 2 ps of jitter on each half period, so its edges sweep across ``clk``. The bench uses a
+random generator of its own, seeded by ``+seed``, so a run repeats exactly whatever the simulator's
+seed. ``tb/run.sh NAME`` (or ``all``) builds the bench as the sign-off command does, in ``build/tb``,
+and runs it.
+
+Checks in every run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Specification rule
+   * - ``desc_ready`` and ``vout_valid`` low at every ``clk`` edge in core reset, 1 ps after ``rst_n``
+       falls, and never rising in core reset
+     - Resets: low from the very edge at which ``rst_n`` falls
+   * - ``csr_ack`` low at every ``csr_clk`` edge while either reset is low, 1 ps after either falls,
+       and never rising in a reset
+     - Resets: ``csr_ack`` low while either reset is low
+   * - ``desc_ready`` high within 8 cycles after ``rst_n`` rises
+     - Resets
+   * - A verdict offered with ``vout_ready`` low stays valid and unchanged until taken
+     - Descriptors and verdicts
+   * - Every verdict belongs to a descriptor in flight, none twice, and none overtakes an older
+       packet of its flow
+     - Descriptors and verdicts, Program passes and verdict order
+   * - Every field of every verdict equals the model's
+     - Descriptors and verdicts, Header extraction, Context and program, Maps
+   * - ``csr_ack`` rises only with ``csr_req`` high, falls only after ``csr_req`` falls (or in a
+       reset), and within 16 cycles of it. ``csr_rdata`` holds while ``csr_ack`` is high
+     - Register port
+   * - Every access is acknowledged within 30 ``csr_clk`` cycles of its request, or of the end of a
+       core reset
+     - Register port: about 60 ``clk`` cycles plus the crossing, whatever the traffic
+   * - Every descriptor gets its verdict before the test moves on, and the run ends before its
+       watchdog (100 to 400 us of simulated time)
+     - Program passes and verdict order: every packet leaves in bounded time
+
+The 30-cycle bound is 150 ns: 60 ``clk`` cycles are 50 ns and the two crossings about 10
+``csr_clk`` cycles, so it leaves half again for the word "about".
+
+Runs and tests
+--------------
+
+Findings are those of the design review table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 20 20
+
+   * - Run
+     - Tests and what they check
+     - Finding
+     - Specification
+   * - ``workload``
+     - 6,000 minimum frames (64-byte IPv4/UDP) over 4,096 flows, ``desc_valid`` always high and
+       ``vout_ready`` high, ``CONTROL.map_updates`` set. A two-pass per-flow counter: pass 1 looks up
+       the flow's hash on tile 0, adds 1 and decrements the TTL; pass 2 writes the count back and
+       stores it as the IPv4 identification. Flows with hash bits 6:4 clear (512 of them) are counted,
+       four to each bucket, so inserts never depend on order. Every verdict is checked, then 20
+       counters are read through ``MAP_CMD`` lookups, then ``VERDICTS``, ``ABORTS`` and ``STATUS``.
+       Prints ``FIGURE mpps``, the rate between verdicts 1,000 and 5,000 scaled to 1.19 GHz.
+     - 1
+     - Ordering and throughput
+   * - ``maps``
+     - The loop from one grant to the next is measured from the latencies of one and three passes
+       (and the one-pass latency held to 44 cycles). Script packets then carry key, value and an
+       enable per pass for a lookup, update and delete on tile 2, and pairs of packets are placed so
+       that their operations meet at distances 1 to 4 slots, and at -1: update then lookup,
+       insert then lookup, delete then lookup, two inserts of different keys into an empty bucket,
+       two updates of one entry, an insert right behind a delete in a full bucket, insert then delete,
+       an insert beside a lookup of a neighbour, delete then update, and update and delete before a
+       lookup. The model runs the passes in slot order, and every key is looked up afterwards and
+       the bucket filled to show how much room is left. On tiles 0, 1 and 3 a second script keys
+       the map on the flow hash and takes value and enables from the length: insert then lookup,
+       update then lookup and two inserts into one bucket at distances 1 to 4, and delete then lookup at
+       distances 1 and 3.
+       In the final revision, 120 fetch-adds on one entry, the first 40 in consecutive slots, must
+       each return the sum of those before it. Then 1,200 lookups race five host updates and
+       deletes of their two keys: each lookup must see the entries left by some prefix of the host
+       commands, never a torn value, the prefix never shrinking. Then 1,000 inserts into one bucket
+       race seven host commands: the commands are placed among the packets in every way their timing
+       allows, and one placement must explain every packet's flag, every host status and result, and
+       the final contents.
+     - 2, 5, R2-1
+     - Maps
+   * - ``order``
+     - A held flow passed by 20 others, with a never-ending program and ``PASS_LIMIT`` 40, so that
+       ``STATUS`` must read 21 in flight and 2 held. The same with two-pass counting packets in three
+       rounds, where no other flow may wait behind the held one. One- and two-pass packets of three
+       flows with ``vout_ready`` low for hundreds of cycles (read-only programs, ``map_updates``
+       clear). Entry reuse: A waits for a credit, B of its flow starts a 30-pass program, A leaves, C
+       of the flow takes a freed entry; verdicts A, B, C in order, three times with 6 to 8 fillers.
+       The youngest link: A waits for a credit, B runs long, C of one pass arrives while A still
+       waits, and must leave after B, not after A. One flow of one-pass packets at full rate must
+       exceed 500 Mpps.
+     - 1, 4, R2-2, R2-3
+     - Program passes and verdict order
+   * - ``backpressure``
+     - 80 two-pass descriptors with ``vout_ready`` low, then 80 register reads, each of which
+       displaces a circulating context into the queue, then release: all verdicts exact and
+       ``STATUS`` quiet. 500 one-pass packets with ``vout_ready`` high one cycle in five: each must
+       leave within 44 + (48 + 6 + 4) x 40 = 2,364 cycles, that is one loop for each packet that can
+       be ahead of it. Two-pass packets under ``PASS_LIMIT`` 4 circulating idle for 400 cycles keep
+       their own verdicts.
+     - 7, 9, R2-4, R2-5
+     - Program passes and verdict order
+   * - ``abort``
+     - A never-ending program at ``PASS_LIMIT`` 0, 1, 2, 5 and 8: aborted verdicts, and counters that
+       show the writes of every pass up to the limit and none after. An atomic opcode between map
+       updates, and an exchange in the second pass after an update in the first: in the base revision
+       the packet aborts, the word's header store is suppressed and the maps are unchanged from there
+       on. ``abort_all`` set before the grant (no map writes, no stores), set while finished packets
+       wait for credit (they keep their verdicts), and set and cleared under traffic (each packet
+       normal or aborted, the aborted ones in one run of arrival order). ``ABORTS`` checked after each.
+     - 8
+     - Program passes and verdict order
+   * - ``checksum``
+     - IPv4 with IHL 5, 6, 10, 12 and 15, UDP, TCP and ICMP, with 0, 1 and 2 VLAN tags; wrong received
+       checksums; IPv6, ARP and other types, and type 0x0800 with a bad version or IHL. Three programs:
+       a TTL decrement with identification and address stores, a store of the parse word, flow hash
+       and length into the header, and no store. Besides the model, the whole IPv4 header (bytes past
+       the window taken from the frame) must sum as before the rewrite, so a right checksum stays
+       right and a wrong one stays wrong by the same amount. Headers without a store leave unchanged.
+       Then fifteen one-pass programs put every ALU opcode on every tile, with each kind of source
+       and some predicates, and store each tile's result into the header (a compare's by its flag).
+     - R2-6
+     - Header extraction, Context and program
+   * - ``csr``
+     - Reset values of every register and of ten unlisted addresses (one of them an alias of
+       ``CONTROL`` under a 12-bit decode), read-back of every RW register with address bits 1:0 set,
+       writes to read-only and unlisted addresses ignored. Microcode written and read back on all
+       four tiles. Map commands on every tile: lookup and delete of an absent key, insert, overwrite,
+       a full bucket, delete, and a ``MAP_CMD`` of operation 0 that must leave the status and result.
+       Register reads and map lookups every few hundred cycles while ``vout_ready`` is held low for
+       10,000 cycles under traffic.
+     - 7
+     - Register port
+   * - ``reset_core``
+     - ``rst_n`` alone for 16 to 36 cycles in mid-traffic, three times (verdicts waiting, in flight
+       and being offered are all dropped, maps emptied). ``rst_n`` in each of 16 ``csr_clk`` cycles of
+       a read of ``ID``, a write of ``PASS_LIMIT`` and a ``MAP_CMD`` update: the access completes,
+       the read returns ``ID``, and an access acknowledged after the reset has taken effect after it
+       (for the map command its result is that of an empty map). A verdict pending and a descriptor
+       offered at the reset, the descriptor taken after it, and a read in the first ``csr_clk``
+       cycle after it. Microcode is kept through the resets.
+     - 6
+     - Resets
+   * - ``reset_csr``
+     - ``csr_rst_n`` alone in mid-traffic, three times: every verdict exact, the port's registers
+       back to 0, the core's kept, a read in the first ``csr_clk`` cycle after. ``csr_rst_n`` in each
+       of 14 cycles of a ``STATUS`` read, a ``PASS_LIMIT`` write and a ``MAP_CMD`` update: the
+       request is dropped, the next access works, and a cut write or command either took effect or
+       did not.
+     - 7
+     - Resets
+   * - ``reset_min``
+     - 36 rounds from random traffic and register activity of random length: ``rst_n`` for exactly
+       16 ``clk`` cycles, ``csr_rst_n`` for exactly 4 ``csr_clk`` cycles, or both overlapping,
+       started in each of the first 12 ``csr_clk`` cycles of a ``PASS_LIMIT`` write. Afterwards the
+       registers, the counters and every verdict are checked.
+     - 6
+     - Resets
+   * - ``random``, ``+seed=1`` and ``+seed=2``
+     - Four phases each, with a random program of one to three passes at random addresses (some
+       loop until ``PASS_LIMIT``), random ``PASS_LIMIT`` and ``START_ADDR``, random flows of every
+       frame kind, random ``vout_ready`` patterns and register reads under traffic. A program that
+       writes maps keys every write on the packet's own flow hash and runs with ``map_updates``
+       set, and the flows are chosen so that no bucket overflows, which keeps the outcome free of
+       the order between flows. In the base revision some words hold an atomic opcode. After each
+       phase every flow's key is looked up on all four tiles.
+     - all
+     - Context and program
+
+Results
+-------
+
+All twelve runs pass on the RTL of the base revision as it stood when this bench was completed, built
+and run as the sign-off command does (Verilator with ``--binary --timing``). Times are the
+simulator's processor seconds of each run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 16 50
+
+   * - Run
+     - Result
+     - Time (s)
+     - Notes
+   * - ``workload``
+     - pass
+     - 0.8
+     - ``FIGURE mpps 593.9``: 4,000 verdicts in 8,015 cycles, against the goal of 595
+   * - ``maps``
+     - pass
+     - 3.3
+     - loop of 33 cycles, one pass in 39 cycles; seven placements explain the insert race
+   * - ``order``
+     - pass
+     - 1.1
+     - one flow of one-pass packets at 1,190 Mpps
+   * - ``backpressure``
+     - pass
+     - 0.4
+     - longest stay 476 cycles at one verdict in five, against the bound of 2,364
+   * - ``abort``
+     - pass
+     - 0.7
+     -
+   * - ``checksum``
+     - pass
+     - 0.1
+     - 225 frames
+   * - ``csr``
+     - pass
+     - 2.3
+     -
+   * - ``reset_core``
+     - pass
+     - 1.1
+     -
+   * - ``reset_csr``
+     - pass
+     - 1.3
+     -
+   * - ``reset_min``
+     - pass
+     - 1.8
+     -
+   * - ``random``, seed 1
+     - pass
+     - 5.0
+     -
+   * - ``random``, seed 2
+     - pass
+     - 3.6
+     -
+
+The runs take about 21 s together, 24.5 s as the sign-off command measures them. Besides the twelve
+runs, every test passed with seeds 3 to 5, and the random test with seeds 10 to 39. The checks were
+seen to fail when the model was altered (two ALU operations per word instead of one, or bit 63 of a
+key left out of its bucket).
+
+Limits
+------
+
+These cases are not checked, or checked less than the rest:
+
+* With ``vout_ready`` low the in-flight count stops at the loop length (``STATUS`` reads 33), because
+  circulating contexts take every slot before a fresh descriptor can. The table never holds 48, so the
+  backpressure test deepens the recirculation queue with register accesses instead, and checks only
+  that every verdict is exact afterwards.
+* Final-revision atomics are modelled and used when ``ID`` reads the final revision, but only the base
+  revision was run.
+* Changing ``START_ADDR``, ``PASS_LIMIT`` or ``abort_all`` between a descriptor's acceptance and its
+  grant, and microcode written while packets are in flight, are left out, since which packets see the
+  change depends on timing that the specification leaves open. The ``abort_all`` test under traffic
+  accepts either verdict per packet but requires one run of aborted packets.
+* Programs where two tiles of one pass set ``next``, and a ``next`` word with the end bit but not the
+  set bit, are not generated.
+* Received IPv4 checksums of 0xFFFF are not generated. There the specification's formula and its
+  statement that an unchanged header leaves unchanged give different words.
+* The order between flows is free and not checked. The slot order that the map tests assume (fresh
+  descriptors granted in arrival order, a recirculating context back one loop after its grant) holds
+  in an idle pipeline and is measured, not specified.
+* Scan is held off (``scan_en`` low, ``scan_in`` 0) and ``scan_out`` is not looked at.

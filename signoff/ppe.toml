@@ -1,0 +1,32 @@
+# Top level with four stage tiles, base or final revision
+include = "signoff/ppe.limits.toml"
+name = "ppe-$rev"
+design = "designs/ppe.json"
+
+[vars]
+rev = "base"
+
+[files]
+synth = "build/$rev/top/synth/ppe.v"
+def = "build/$rev/top/final/ppe.def"
+gds = "build/$rev/top/final/ppe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ppe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ppe_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["macros/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["macros/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["macros/fakeram7_64x256.sv"]
