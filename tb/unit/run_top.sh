@@ -1,10 +1,10 @@
 #!/usr/bin/env bash
 # Build and run the top's unit testbench; prints UNIT PASS or UNIT FAIL.
-# The tile and the register block are behavioural stand-ins kept in build/unit-top/stand_in.
+# The tile and the register block are behavioural stand-ins from tb/unit/standin.
 set -u
 root="$(cd "$(dirname "$0")/../.." && pwd)"
 build="$root/build/unit-top"
-stand_in="$build/stand_in"
+stand_in="$root/tb/unit/standin"
 
 for module in ppe_tile ppe_csr ppe_reset_sync; do
   if [ ! -f "$stand_in/$module.sv" ]; then
