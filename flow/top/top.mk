@@ -2,8 +2,8 @@
 
 # The tile's placed database comes from the tile's own build (TILE_BUILD in the Makefile).
 TOP_REV = $(if $(REV),$(REV),base)
-TOP_DIR ?= build/top$(if $(filter final,$(TOP_REV)),-final)
-TOP_TILE_DIR ?= $(if $(TILE_BUILD),$(TILE_BUILD),build/tile)
+TOP_DIR ?= build/top-$(TOP_REV)
+TOP_TILE_DIR ?= $(if $(TILE_BUILD),$(TILE_BUILD),build/tile-base)
 TOP_TILE_STAGE ?= 3_place
 TOP_TILE_DB ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).odb
 TOP_TILE_DEF ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).def
@@ -169,4 +169,3 @@ top-ci:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_TILE_STAGE=3_3_place_gp \
 	  check-floorplan-fault check-floorplan-top check-floorplan-tile
 
-ci: top-ci

@@ -1,0 +1,144 @@
+# PPE: build targets. The tools behind each step are named in tools/flow.mk.
+
+REV ?= base
+NUM_CORES := 4
+export NUM_CORES
+
+ifeq ($(filter $(REV),base final),)
+$(error REV must be base or final)
+endif
+
+include tools/flow.mk
+
+.DEFAULT_GOAL := place-tile
+
+# content keys
+# A stage's stamp is named by a key over the contents of its inputs and the key of the stage before, so a stage
+# runs again when an input changes, not when its date does.
+key = $(shell { cat $(1) /dev/null 2>/dev/null; echo '$(2)'; } | sha256sum | cut -c1-16)
+
+# sources of the tile
+# The final revision reads a copy of the RTL with the patches of eco/ applied; the base revision reads rtl/.
+RTL_LIST := rtl/ppe_tile.f
+RTL_SOURCES := $(shell grep -v '^ *\#' $(RTL_LIST) 2>/dev/null)
+ECO_PATCHES := $(sort $(wildcard eco/*.patch)) eco/apply.sh
+ifeq ($(REV),final)
+TILE_BUILD := build/tile-final
+TILE_COPY := $(TILE_BUILD)/source
+TILE_LIST := $(TILE_COPY)/ppe_tile.f
+else
+TILE_BUILD := build/tile-base
+TILE_LIST := $(RTL_LIST)
+endif
+TILE_STAMPS := $(TILE_BUILD)/stamps
+TILE_LAYOUT := $(TILE_BUILD)/layout
+TILE_RESULTS := $(TILE_LAYOUT)/results
+TILE_SDC := constraints/ppe_tile_func.sdc
+TILE_MODES := func shift
+TILE_CONFIG := flow/tile/config.mk
+TILE_SCRIPTS := $(wildcard flow/tile/*.tcl)
+
+SOURCE_KEY := $(call key,$(RTL_LIST) $(RTL_SOURCES) $(if $(filter final,$(REV)),$(ECO_PATCHES)),$(REV))
+SYNTH_KEY := $(call key,$(TILE_SDC) tools/synth.tcl tools/flow.mk,$(SOURCE_KEY) $(SYNTHESIS_VERSION))
+FLOORPLAN_KEY := $(call key,$(TILE_CONFIG) $(TILE_SCRIPTS),$(SYNTH_KEY) $(LAYOUT_VERSION))
+GPLACE_KEY := $(call key,,$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,,$(GPLACE_KEY))
+EQUIV_KEY := $(call key,tools/equivalence.sh,$(PLACE_KEY) $(EQUIVALENCE_VERSION))
+
+.PHONY: synth-tile floorplan-tile gplace-tile place-tile check-tile equiv-tile picture-tile ci-tile clean-tile
+
+synth-tile: $(TILE_STAMPS)/synth.$(SYNTH_KEY)
+floorplan-tile: $(TILE_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+gplace-tile: $(TILE_STAMPS)/gplace.$(GPLACE_KEY)
+place-tile: $(TILE_STAMPS)/place.$(PLACE_KEY)
+equiv-tile: $(TILE_STAMPS)/equiv.$(EQUIV_KEY)
+picture-tile: $(TILE_BUILD)/placed.png
+
+# final revision's sources
+ifeq ($(REV),final)
+$(TILE_STAMPS)/source.$(SOURCE_KEY):
+	rm -f $(TILE_STAMPS)/source.* && mkdir -p $(TILE_STAMPS)
+	bash eco/apply.sh final $(TILE_COPY)
+	sed 's|^\([^#]\)|$(TILE_COPY)/\1|' $(RTL_LIST) > $(TILE_LIST)
+	touch $@
+SOURCE_STAMP := $(TILE_STAMPS)/source.$(SOURCE_KEY)
+endif
+
+# synthesis
+$(TILE_STAMPS)/synth.$(SYNTH_KEY): | $(SOURCE_STAMP)
+	@test -f $(TILE_LIST) || { echo "$(TILE_LIST) is missing: the tile's RTL has not landed"; exit 1; }
+	rm -rf $(TILE_BUILD)/synth $(TILE_STAMPS)/synth.*
+	mkdir -p $(TILE_BUILD)/synth $(TILE_STAMPS)
+	$(call synthesize,ppe_tile,$(TILE_LIST),$(TILE_SDC),$(TILE_BUILD)/synth,rst_n)
+	touch $@
+
+# floorplan: outline, memories, taps, grid, pins, flop swap
+$(TILE_STAMPS)/floorplan.$(FLOORPLAN_KEY): | $(TILE_STAMPS)/synth.$(SYNTH_KEY)
+	rm -rf $(TILE_LAYOUT) $(TILE_STAMPS)/floorplan.* $(TILE_STAMPS)/gplace.* $(TILE_STAMPS)/place.*
+	mkdir -p $(TILE_LAYOUT)
+	$(call layout_steps,$(TILE_CONFIG),$(TILE_LAYOUT),$(TILE_BUILD)/synth/synth.v,TILE_REV=$(REV) do-yosys do-1_synth do-floorplan,$(TILE_LAYOUT)/floorplan.log)
+	$(call save_stage,2_floorplan)
+	touch $@
+
+# global placement with scan stitching
+$(TILE_STAMPS)/gplace.$(GPLACE_KEY): | $(TILE_STAMPS)/floorplan.$(FLOORPLAN_KEY)
+	rm -f $(TILE_STAMPS)/gplace.* $(TILE_STAMPS)/place.*
+	$(call layout_steps,$(TILE_CONFIG),$(TILE_LAYOUT),$(TILE_BUILD)/synth/synth.v,TILE_REV=$(REV) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TILE_LAYOUT)/gplace.log)
+	$(call save_stage,3_3_place_gp)
+	touch $@
+
+# repair and detailed placement
+$(TILE_STAMPS)/place.$(PLACE_KEY): | $(TILE_STAMPS)/gplace.$(GPLACE_KEY)
+	rm -f $(TILE_STAMPS)/place.*
+	$(call layout_steps,$(TILE_CONFIG),$(TILE_LAYOUT),$(TILE_BUILD)/synth/synth.v,TILE_REV=$(REV) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc,$(TILE_LAYOUT)/place.log)
+	$(call save_stage,3_place)
+	REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_SDC=$(TILE_SDC) REPORT_FILE=$(TILE_BUILD)/placed.rpt \
+	  $(call layout_script,flow/tile/report.tcl,$(TILE_BUILD)/placed.rpt.log)
+	head -16 $(TILE_BUILD)/placed.rpt
+	touch $@
+
+# save_stage STAGE: its DEF, its netlist and a copy of that without scan outputs, beside its database
+define save_stage
+STAGE_ODB=$(TILE_RESULTS)/$(1).odb STAGE_DEF=$(TILE_RESULTS)/$(1).def STAGE_NETLIST=$(TILE_RESULTS)/$(1).v \
+  $(call layout_script,flow/tile/write_netlist.tcl,$(TILE_LAYOUT)/$(1).save.log)
+endef
+
+# check_stage STAGE,LEGAL: constraints, macros, supplies and scan chains in every mode
+define check_stage
+for mode in $(TILE_MODES); do \
+  CHECK_ODB=$(TILE_RESULTS)/$(1).odb CHECK_SDC=constraints/ppe_tile_$$mode.sdc CHECK_LEGAL=$(2) \
+  CHECK_REPORT=$(TILE_BUILD)/checks/$(1).$$mode.txt \
+  $(call layout_script,flow/tile/checks.tcl,$(TILE_BUILD)/checks/$(1).$$mode.log) \
+  || { cat $(TILE_BUILD)/checks/$(1).$$mode.txt; exit 1; }; \
+  tail -1 $(TILE_BUILD)/checks/$(1).$$mode.log; \
+done
+endef
+
+check-tile: place-tile
+	mkdir -p $(TILE_BUILD)/checks
+	$(call check_stage,3_place,1)
+
+$(TILE_STAMPS)/equiv.$(EQUIV_KEY): | $(TILE_STAMPS)/place.$(PLACE_KEY)
+	rm -f $(TILE_STAMPS)/equiv.*
+	$(call prove_equivalence,ppe_tile,$(TILE_LIST),$(TILE_RESULTS)/3_place.noscan.v,$(TILE_BUILD)/synth/hints,$(TILE_BUILD)/equiv)
+	touch $@
+
+$(TILE_BUILD)/placed.png: $(TILE_STAMPS)/place.$(PLACE_KEY)
+	$(call draw_picture,$(TILE_RESULTS)/3_place.def,$@)
+
+# CI: through global placement with scan stitching, the checks, then the equivalence of that netlist
+ci-tile: gplace-tile
+	mkdir -p $(TILE_BUILD)/checks
+	$(call check_stage,3_3_place_gp,0)
+	$(call prove_equivalence,ppe_tile,$(TILE_LIST),$(TILE_RESULTS)/3_3_place_gp.noscan.v,$(TILE_BUILD)/synth/hints,$(TILE_BUILD)/equiv-gplace)
+
+clean-tile:
+	rm -rf $(TILE_BUILD)
+
+# continuous integration: every step, with a count of passes and failures
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+-include flow/top/top.mk
+-include model/murphi/model.mk

@@ -1,0 +1,2 @@
+# Stage tile: supply pins of the cells that the step put in
+global_connect
