@@ -1,6 +1,6 @@
 #!/bin/sh
 # eqcheck: a netlist of the tile's flow against the RTL, with scan_en held low and the scan outputs left out
-# tools/eqcheck.sh TOP FILE_LIST NETLIST HINTS WORK
+# tools/equivalence.sh TOP FILE_LIST NETLIST HINTS WORK
 set -eu
 
 top=$1
