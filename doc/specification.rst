@@ -105,7 +105,7 @@ Top units
        16-bit flow hash and the IPv4 checksum term of the words beyond the window
    * - Head
      - one-cycle grant with a 48-way flow-hash compare, a held buffer of four descriptors and a
-       two-deep fresh buffer
+       three-deep fresh buffer
    * - In-flight table
      - 48 entries of flow hash, tail bit, link, and the per-packet fields
    * - Recirculation queue
@@ -276,6 +276,17 @@ the held buffer, the in-flight table and the six-entry output FIFO. Cells are co
 synthesis, and ``ALU_OPS`` is then set within 1 to 3 to come nearest the tile's estimate. With
 ``ALU_OPS`` at 1 the tile synthesizes to 22,990 cells and 7,382 flops, 4% under its estimate (2 would
 give 25,512, 6% over), so one ALU operation per word is built.
+
+The top comes out far above its estimate: 52,512 cells and 21,223 flops at its first synthesis.
+The flops are the plan's own registers. The head holds a three-deep buffer of fresh descriptors and
+the four-entry held buffer (about 4,300 flops together, the third fresh entry being what keeps the
+head granting every cycle), the in-flight table holds about 100 bits in each of its 48 entries
+(about 4,850 flops), the verdict output stage holds six 560-bit entries (about 3,400), and the
+input, extractor, dispatch, turn, candidate, exit, verdict and crossing ranks are 560 to 833 bits
+each. The planned size of the top's own logic is therefore corrected to about 52,000 cells and
+21,000 flops, and the placed total to about 144,000 cells at the base revision. This exceeds the
+sign-off size bar of the top, which stays open in the list of open items; nothing is padded and no
+function is cut.
 
 Revisions
 ---------

@@ -164,3 +164,40 @@ and drop checks. The supply source points (77 VDD and 60 VSS bumps, 8 points eac
 not yet given to sign-off. An early sign-off run (``--early``) of the top's constraints on an earlier
 placement, with a configuration of our own in the build folder, passed lock, placement, sdc,
 constrained and exceptions in both modes.
+
+Placement on the tile's own views
+---------------------------------
+
+Once the top's RTL and the Makefile's tile build had landed, the top was placed again from the
+placed tile (``build/tile-base``, stage ``3_place``) and its views, with ``make top-place
+top-timing check-floorplan``. The top synthesized to 52,512 cells, of which 21,223 flops. The
+floorplan check passed every target on both levels. Placed timing at the slow corner::
+
+    setup wns -701.3 ps
+    setup tns -289710.2 ps
+    hold wns 12.8 ps
+    setup wns between the top's own registers -214.3 ps
+    setup endpoints failing 963
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+     - Cause and fix
+   * - ``u_vout_fifo.read_pointer`` to ``vout_header[236]``
+     - -701
+     - the verdict outputs came from the output stage's 6:1 read multiplexer; every ``vout_*``
+       output is moved behind an output register
+   * - ``u_exit.out_l4`` to ``u_verdict.sum_term[0][4]``
+     - -214
+     - the checksum's word selection and sum in one cycle; the verdict unit is pipelined further
+   * - ``rst_n`` to ``vout_valid``
+     - -368
+     - the raw reset gates the output 400 um away, before any timing repair; left to the repair
+       after the clock tree
+   * - ``rst_n`` to ``desc_ready``
+     - -124
+     - the same on the west edge
+
+The first two are RTL changes, made in the commit after this record.

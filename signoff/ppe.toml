@@ -7,9 +7,9 @@ design = "designs/ppe.json"
 rev = "base"
 
 [files]
-synth = "build/$rev/top/synth/ppe.v"
-def = "build/$rev/top/final/ppe.def"
-gds = "build/$rev/top/final/ppe.gds"
+synth = "build/top-$rev/synth/ppe.v"
+def = "build/top-$rev/final/ppe.def"
+gds = "build/top-$rev/final/ppe.gds"
 
 [[mode]]
 name = "func"

@@ -7,9 +7,9 @@ design = "designs/ppe_tile.json"
 rev = "base"
 
 [files]
-synth = "build/$rev/tile/synth/ppe_tile.v"
-def = "build/$rev/tile/final/ppe_tile.def"
-gds = "build/$rev/tile/final/ppe_tile.gds"
+synth = "build/tile-$rev/synth/synth.v"
+def = "build/tile-$rev/layout/results/6_final.def"
+gds = "build/tile-$rev/layout/results/6_final.gds"
 
 [[mode]]
 name = "func"
