@@ -116,7 +116,7 @@ Top units
    * - Verdict and rewrite
      - action, queue and IPv4 checksum rewrite
    * - Verdict output stage
-     - six-entry FIFO at the east edge, returning credits to the exit
+     - output register and a six-entry store at the east edge, returning seven credits to the exit
    * - Register block
      - ``csr_clk`` side with the staging registers, the handshake crossing, and the core registers
 
@@ -166,11 +166,11 @@ Latency and throughput
    * - Turn register between tile 1 and tile 2
      - 1
    * - Verdict and rewrite
-     - 2
+     - 3
    * - Crossing to the east edge and output register
      - 3
    * - Descriptor to verdict, one pass, no contention
-     - 39 (limit 44)
+     - 40 (limit 44)
 
 From tile 3's output register a context reaches the head's recirculation candidate register in at
 most 4 cycles. The loop from a grant to the same context's next grant is about 35 cycles, so at
@@ -272,7 +272,7 @@ Size
 
 The flop figures follow from the planned registers: seven ranks of 833 bits and 512 valid bits in
 a tile, and at the top the input, extractor, candidate, dispatch, turn, verdict and crossing ranks,
-the held buffer, the in-flight table and the six-entry output FIFO. Cells are counted at the first
+the held buffer, the in-flight table and the verdict output stage. Cells are counted at the first
 synthesis, and ``ALU_OPS`` is then set within 1 to 3 to come nearest the tile's estimate. With
 ``ALU_OPS`` at 1 the tile synthesizes to 22,990 cells and 7,382 flops, 4% under its estimate (2 would
 give 25,512, 6% over), so one ALU operation per word is built.
@@ -281,7 +281,7 @@ The top comes out far above its estimate: 52,512 cells and 21,223 flops at its f
 The flops are the plan's own registers. The head holds a three-deep buffer of fresh descriptors and
 the four-entry held buffer (about 4,300 flops together, the third fresh entry being what keeps the
 head granting every cycle), the in-flight table holds about 100 bits in each of its 48 entries
-(about 4,850 flops), the verdict output stage holds six 560-bit entries (about 3,400), and the
+(about 4,850 flops), the verdict output stage holds an output register and six stored 560-bit entries (about 3,900), and the
 input, extractor, dispatch, turn, candidate, exit, verdict and crossing ranks are 560 to 833 bits
 each. The planned size of the top's own logic is therefore corrected to about 52,000 cells and
 21,000 flops, and the placed total to about 144,000 cells at the base revision. This exceeds the

@@ -119,7 +119,11 @@ module ppe_exit
   assign aborted = is_idle ? beside_aborted[TILE_RANKS-1] : aborted_now;
 
   // credits, counted as at least one and at least two free. A returned credit counts in the
-  // cycle it arrives, which keeps the credit loop at six cycles for six credits.
+  // cycle it arrives, which keeps the credit loop at seven cycles (exit register, three verdict
+  // stages, crossing register, output register, credit register) for seven credits. The output
+  // stage has room for seven as well (six stored and one in the output register).
+  localparam int CREDITS = VOUT_DEPTH + 1;
+
   logic [2:0]         credits;
   logic               one_free;
   logic               two_free;
@@ -141,7 +145,7 @@ module ppe_exit
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credits <= 3'(VOUT_DEPTH);
+      credits <= 3'(CREDITS);
       reserved_valid <= 1'b0;
     end else begin
       credits <= credits - {2'd0, leave} + {2'd0, credit_return};
@@ -159,7 +163,7 @@ module ppe_exit
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(VOUT_DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) credits <= 3'(CREDITS));
 
   // write-back
   assign update_valid = is_packet;

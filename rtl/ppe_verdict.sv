@@ -1,10 +1,10 @@
 // Verdict unit
 //
-// The first stage takes the action and queue from R0 and R1, reduces the final IPv4 header words
-// (all but the checksum word, inside the window) to two one's complement carry-save terms, and
-// reads the handle and the checksum term D from the in-flight entry. The second stage adds the
-// terms and D with an end-around carry and writes the complement into the checksum word at
-// L3+10, ending in the first register of the crossing.
+// The first stage takes the action and queue from R0 and R1, selects the final IPv4 header words
+// (all but the checksum word, inside the window) and reduces them to eight one's complement
+// carry-save terms. The second stage adds the checksum term D from the in-flight entry and
+// reduces to two terms, and the third adds those with an end-around carry and writes the
+// complement into the checksum word at L3+10, ending in the first register of the crossing.
 
 module ppe_verdict
   import ppe_pkg::*;
@@ -36,14 +36,15 @@ module ppe_verdict
 );
 
   localparam int WORDS = 25;
+  localparam int PARTIAL = 8;
 
   function automatic logic [15:0] word_at(input logic [HDR_W-1:0] header, input int offset);
     return header[HDR_W-1-8*offset -: 16];
   endfunction
 
-  // stage 1: action, queue and header sum in carry-save form
+  // stage 1: action, queue and partial header sum
   logic [15:0] operand [WORDS];
-  logic [15:0] term [2];
+  logic [15:0] term [PARTIAL];
   logic [3:0]  action;
   logic [11:0] queue;
 
@@ -67,7 +68,7 @@ module ppe_verdict
 
   ppe_carry_save #(
     .INPUTS     (WORDS),
-    .OUTPUTS    (2),
+    .OUTPUTS    (PARTIAL),
     .WIDTH      (16),
     .END_AROUND (1'b1)
   ) u_header_sum (
@@ -75,10 +76,63 @@ module ppe_verdict
     .result  (term)
   );
 
+  logic             partial_valid;
+  logic [HDR_W-1:0] partial_header;
+  logic [15:0]      partial_term [PARTIAL];
+  logic [15:0]      partial_checksum_term;
+  logic [6:0]       partial_l3;
+  logic             partial_ipv4;
+  logic [15:0]      partial_len;
+  logic [15:0]      partial_handle;
+  logic [3:0]       partial_action;
+  logic [11:0]      partial_queue;
+  logic             partial_aborted;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else begin
+      partial_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    partial_header <= in_header;
+    partial_term <= term;
+    partial_checksum_term <= entry_checksum_term;
+    partial_l3 <= in_l3;
+    partial_ipv4 <= entry_ipv4;
+    partial_len <= in_len;
+    partial_handle <= entry_handle;
+    partial_action <= action;
+    partial_queue <= queue;
+    partial_aborted <= in_aborted;
+  end
+
+  // stage 2: D joins the partial terms, reduced to two
+  logic [15:0] last_operand [PARTIAL+1];
+  logic [15:0] last_term [2];
+
+  always_comb begin
+    for (int i = 0; i < PARTIAL; i++) begin
+      last_operand[i] = partial_term[i];
+    end
+    last_operand[PARTIAL] = partial_checksum_term;
+  end
+
+  ppe_carry_save #(
+    .INPUTS     (PARTIAL + 1),
+    .OUTPUTS    (2),
+    .WIDTH      (16),
+    .END_AROUND (1'b1)
+  ) u_checksum_term (
+    .operand (last_operand),
+    .result  (last_term)
+  );
+
   logic             sum_valid;
   logic [HDR_W-1:0] sum_header;
   logic [15:0]      sum_term [2];
-  logic [15:0]      sum_checksum_term;
   logic [6:0]       sum_l3;
   logic             sum_ipv4;
   logic [15:0]      sum_len;
@@ -91,49 +145,31 @@ module ppe_verdict
     if (!rst_n) begin
       sum_valid <= 1'b0;
     end else begin
-      sum_valid <= in_valid;
+      sum_valid <= partial_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    sum_header <= in_header;
-    sum_term <= term;
-    sum_checksum_term <= entry_checksum_term;
-    sum_l3 <= in_l3;
-    sum_ipv4 <= entry_ipv4;
-    sum_len <= in_len;
-    sum_handle <= entry_handle;
-    sum_action <= action;
-    sum_queue <= queue;
-    sum_aborted <= in_aborted;
+    sum_header <= partial_header;
+    sum_term <= last_term;
+    sum_l3 <= partial_l3;
+    sum_ipv4 <= partial_ipv4;
+    sum_len <= partial_len;
+    sum_handle <= partial_handle;
+    sum_action <= partial_action;
+    sum_queue <= partial_queue;
+    sum_aborted <= partial_aborted;
   end
 
-  // stage 2: D joins the terms, then an end-around carry add, taken by choosing the sum with
-  // one added, and the insert
-  logic [15:0]      last_operand [3];
-  logic [15:0]      last_term [2];
+  // stage 3: end-around carry add, taken by choosing the sum with one added, and the insert
   logic [16:0]      total;
   logic [15:0]      total_plus;
   logic [15:0]      checksum;
   logic [HDR_W-1:0] header;
 
-  assign last_operand[0] = sum_term[0];
-  assign last_operand[1] = sum_term[1];
-  assign last_operand[2] = sum_checksum_term;
-
-  ppe_carry_save #(
-    .INPUTS     (3),
-    .OUTPUTS    (2),
-    .WIDTH      (16),
-    .END_AROUND (1'b1)
-  ) u_checksum_term (
-    .operand (last_operand),
-    .result  (last_term)
-  );
-
   always_comb begin
-    total = {1'b0, last_term[0]} + {1'b0, last_term[1]};
-    total_plus = last_term[0] + last_term[1] + 16'd1;
+    total = {1'b0, sum_term[0]} + {1'b0, sum_term[1]};
+    total_plus = sum_term[0] + sum_term[1] + 16'd1;
     checksum = total[16] ? ~total_plus : ~total[15:0];
 
     header = sum_header;

@@ -26,7 +26,7 @@ sign-off run are not done yet, so **the design is not signed off**. Figures come
 | Core clock at SS, 0.63 V, 100 C | 0.840 ns | tile placed: worst setup slack +4.1 ps, hold +7.2 ps (ideal clocks) | `tile_placement_base` |
 | | | top placed: see the run record | `top_placement_base` |
 | Workload rate | at least 595 Mpps | 595.4 Mpps (`FIGURE mpps`, RTL) | sign-off bench check |
-| Descriptor to verdict | at most 44 cycles | 39 cycles | top unit testbench |
+| Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
 | Tile size | 24,000 cells (estimate) | 22,990 cells, 7,382 flops synthesized (`ALU_OPS` = 1) | `tile_first_synthesis` |
 | Top size, own cells | 16,000 cells (estimate) | 52,512 cells, 21,223 flops synthesized | `top_placement_base` |
 | Tile utilization at base | about 44% | 44.1% in 129.6 x 150.1 um | `tile_placement_base` |
