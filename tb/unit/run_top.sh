@@ -34,6 +34,7 @@ sources=(
   "$root/tb/unit/ppe_top_tb.sv"
 )
 
+mkdir -p "$build"
 verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --top-module ppe_top_tb --Mdir "$build/obj" -o ppe_top_tb "${sources[@]}" \
   > "$build/build.log" 2>&1
