@@ -201,3 +201,41 @@ floorplan check passed every target on both levels. Placed timing at the slow co
      - the same on the west edge
 
 The first two are RTL changes, made in the commit after this record.
+
+After the RTL change
+--------------------
+
+With the verdict outputs registered and the checksum in three stages, the same flow gives::
+
+    setup wns -406.6 ps
+    setup tns -189871.9 ps
+    hold wns 4.0 ps
+    setup wns between the top's own registers -368.4 ps
+    setup endpoints failing 1070
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack (ps)
+     - Cause
+   * - ``vout_ready`` to the enables of the clock gates that synthesis put on the output register
+     - -407
+     - a clock gate's enable must settle before the clock reaches the gate, and ``vout_ready``
+       arrives 420 ps into the cycle and fans out to every gate of the output register
+   * - ``u_vout_fifo.full[0]`` to ``u_vout_fifo.out_header[132]``
+     - -368
+     - the store's read select fans out to 560 bits spread along the east edge, before any repair
+   * - ``rst_n`` to ``desc_ready``
+     - -331
+     - the raw reset gate, before repair
+   * - ``u_csr.u_port.command_map`` to ``u_csr.u_core.payload[127]``
+     - -67
+     - a held register-port payload timed on its crossing bound
+   * - tile 3 scan output to ``scan_out[2]``
+     - -44
+     - the chain's last tile segment to the south pins
+
+The next change is to keep clock gates off the output register (its enable is a late input), to
+give the output store's select a registered copy per byte lane, and to let timing repair after
+the clock tree act on the reset gates. These were not done in this run.
