@@ -36,11 +36,12 @@ what can have moved meanwhile (``VERDICTS`` and ``ABORTS`` between their values 
 the acknowledgement, ``STATUS`` within its field ranges with ``quiet`` matching the count).
 
 The runs pass ``+test=NAME`` and, for the random runs, ``+seed=N``. The sign-off command adds
-``+period_ns=0.840`` for ``clk``. ``csr_clk`` runs at 5.0 ns with a start phase taken from the seed and
-plus or minus 2 ps of jitter on each half period, so its edges sweep across ``clk``. The bench uses a
-random generator of its own, seeded by ``+seed``, so a run repeats exactly whatever the simulator's
-seed. ``tb/run.sh NAME`` (or ``all``) builds the bench as the sign-off command does, in ``build/tb``,
-and runs it.
+``+period_ns=0.840`` for ``clk``. ``csr_clk`` runs at 5.0 ns with a start phase taken from the seed
+and plus or minus 2 ps of jitter on each half period, so its edges sweep across ``clk``. The bench
+uses a random generator of its own, seeded by ``+seed``, so a run repeats exactly whatever the
+simulator's seed. While ``desc_valid`` or ``csr_req`` is low, the other inputs of that interface
+carry random values, and a read carries random write data. ``tb/run.sh NAME`` (or ``all``) builds
+the bench as the sign-off command does, in ``build/tb``, and runs it.
 
 Checks in every run
 -------------------
@@ -76,8 +77,8 @@ Checks in every run
        watchdog (100 to 400 us of simulated time)
      - Program passes and verdict order: every packet leaves in bounded time
 
-The 30-cycle bound is 150 ns: 60 ``clk`` cycles are 50 ns and the two crossings about 10
-``csr_clk`` cycles, so it leaves half again for the word "about".
+The 30-cycle bound is 150 ns. 60 ``clk`` cycles take 50 ns and the two crossings about 10
+``csr_clk`` cycles (50 ns), so the bound leaves half as much again for the word "about".
 
 Runs and tests
 --------------
@@ -103,37 +104,37 @@ Findings are those of the design review table.
      - 1
      - Ordering and throughput
    * - ``maps``
-     - The loop from one grant to the next is measured from the latencies of one and three passes
-       (and the one-pass latency held to 44 cycles). Script packets then carry key, value and an
-       enable per pass for a lookup, update and delete on tile 2, and pairs of packets are placed so
-       that their operations meet at distances 1 to 4 slots, and at -1: update then lookup,
-       insert then lookup, delete then lookup, two inserts of different keys into an empty bucket,
-       two updates of one entry, an insert right behind a delete in a full bucket, insert then delete,
-       an insert beside a lookup of a neighbour, delete then update, and update and delete before a
-       lookup. The model runs the passes in slot order, and every key is looked up afterwards and
-       the bucket filled to show how much room is left. On tiles 0, 1 and 3 a second script keys
-       the map on the flow hash and takes value and enables from the length: insert then lookup,
-       update then lookup and two inserts into one bucket at distances 1 to 4, and delete then lookup at
-       distances 1 and 3.
-       In the final revision, 120 fetch-adds on one entry, the first 40 in consecutive slots, must
-       each return the sum of those before it. Then 1,200 lookups race five host updates and
-       deletes of their two keys: each lookup must see the entries left by some prefix of the host
-       commands, never a torn value, the prefix never shrinking. Then 1,000 inserts into one bucket
-       race seven host commands: the commands are placed among the packets in every way their timing
-       allows, and one placement must explain every packet's flag, every host status and result, and
-       the final contents.
+     - The loop from one grant to the next is measured from the latencies of one and three passes (and
+       the one-pass latency held to 44 cycles). Script packets then carry key, value and an enable per
+       pass for a lookup, update and delete on tile 2, and pairs of packets are placed so that their
+       operations meet at distances 1 to 4 slots, and at -1: update then lookup (the entry in each of
+       the four ways in turn), insert then lookup, delete then lookup, two inserts of different keys
+       into an empty bucket, two updates of one entry, an insert right behind a delete in a full bucket,
+       insert then delete, an insert beside a lookup of a neighbour, delete then update, and update and
+       delete before a lookup. The model runs the passes in slot order, and every key is looked up
+       afterwards and the bucket filled to show how much room is left. On tiles 0, 1 and 3 a second
+       script keys the map on the flow hash and takes value and enables from the length: insert then
+       lookup, update then lookup and two inserts into one bucket at distances 1 to 4, and delete then
+       lookup at distances 1 and 3. In the final revision, 120 fetch-adds on one entry, the first 40 in
+       consecutive slots, must each return the sum of those before it. Then 1,200 lookups race five host
+       updates and deletes of their two keys: each lookup must see the entries left by some prefix of
+       the host commands, never a torn value, the prefix never shrinking. Then 1,000 inserts into one
+       bucket race seven host commands: the commands are placed among the packets in every way their
+       timing allows, and one placement must explain every packet's flag, every host status and result,
+       and the final contents.
      - 2, 5, R2-1
      - Maps
    * - ``order``
      - A held flow passed by 20 others, with a never-ending program and ``PASS_LIMIT`` 40, so that
-       ``STATUS`` must read 21 in flight and 2 held. The same with two-pass counting packets in three
-       rounds, where no other flow may wait behind the held one. One- and two-pass packets of three
-       flows with ``vout_ready`` low for hundreds of cycles (read-only programs, ``map_updates``
-       clear). Entry reuse: A waits for a credit, B of its flow starts a 30-pass program, A leaves, C
-       of the flow takes a freed entry; verdicts A, B, C in order, three times with 6 to 8 fillers.
-       The youngest link: A waits for a credit, B runs long, C of one pass arrives while A still
-       waits, and must leave after B, not after A. One flow of one-pass packets at full rate must
-       exceed 500 Mpps.
+       ``STATUS`` must read 21 in flight and 2 held, then six of one flow, which fill the held buffer (4
+       held, 1 in flight). The same with two-pass counting packets in three rounds, where no other flow
+       may wait behind the held one. Packets of one, two and four passes in turn, of two or three flows,
+       with ``vout_ready`` low for hundreds of cycles and then high for 1 to 6 (read-only programs,
+       ``map_updates`` clear). Entry reuse: A waits for a credit, B of its flow starts a 30-pass
+       program, A leaves, C of the flow takes a freed entry; verdicts A, B, C in order, three times with
+       6 to 8 fillers. The youngest link: A waits for a credit, B runs long, C of one pass arrives while
+       A still waits, and must leave after B, not after A, once with A in a lower entry than B and once,
+       likely, in a higher one. One flow of one-pass packets at full rate must exceed 500 Mpps.
      - 1, 4, R2-2, R2-3
      - Program passes and verdict order
    * - ``backpressure``
@@ -163,7 +164,8 @@ Findings are those of the design review table.
        the window taken from the frame) must sum as before the rewrite, so a right checksum stays
        right and a wrong one stays wrong by the same amount. Headers without a store leave unchanged.
        Then fifteen one-pass programs put every ALU opcode on every tile, with each kind of source
-       and some predicates, and store each tile's result into the header (a compare's by its flag).
+       and some predicates, and store each tile's result into the header at each kind of base (a
+       compare's by its flag).
      - R2-6
      - Header extraction, Context and program
    * - ``csr``
@@ -177,13 +179,14 @@ Findings are those of the design review table.
      - 7
      - Register port
    * - ``reset_core``
-     - ``rst_n`` alone for 16 to 36 cycles in mid-traffic, three times (verdicts waiting, in flight
-       and being offered are all dropped, maps emptied). ``rst_n`` in each of 16 ``csr_clk`` cycles of
-       a read of ``ID``, a write of ``PASS_LIMIT`` and a ``MAP_CMD`` update: the access completes,
-       the read returns ``ID``, and an access acknowledged after the reset has taken effect after it
-       (for the map command its result is that of an empty map). A verdict pending and a descriptor
-       offered at the reset, the descriptor taken after it, and a read in the first ``csr_clk``
-       cycle after it. Microcode is kept through the resets.
+     - Packets write one entry into every bucket of every tile's map and read all of them back; after a
+       core reset they find none. ``rst_n`` alone for 16 to 36 cycles in mid-traffic, three times
+       (verdicts waiting, in flight and being offered are all dropped, maps emptied). ``rst_n`` in each
+       of 16 ``csr_clk`` cycles of a read of ``ID``, a write of ``PASS_LIMIT`` and a ``MAP_CMD`` update:
+       the access completes, the read returns ``ID``, and an access acknowledged after the reset has
+       taken effect after it (for the map command its result is that of an empty map). A verdict pending
+       and a descriptor offered at the reset, the descriptor taken after it, and a read in the first
+       ``csr_clk`` cycle after it. Microcode is kept through the resets.
      - 6
      - Resets
    * - ``reset_csr``
@@ -215,9 +218,9 @@ Findings are those of the design review table.
 Results
 -------
 
-All twelve runs pass on the RTL of the base revision as it stood when this bench was completed, built
-and run as the sign-off command does (Verilator with ``--binary --timing``). Times are the
-simulator's processor seconds of each run.
+All twelve runs pass on the RTL of the base revision, as the sign-off command runs them
+(``signoff run signoff/ppe.toml --only design,bench``: design 14 of 14 items, bench 16 of 16). Times
+are the simulator's processor seconds of each run in that check, on a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -229,57 +232,86 @@ simulator's processor seconds of each run.
      - Notes
    * - ``workload``
      - pass
-     - 0.8
-     - ``FIGURE mpps 593.9``: 4,000 verdicts in 8,015 cycles, against the goal of 595
+     - 0.9
+     - ``FIGURE mpps 595.4``: 4,000 verdicts in 7,995 cycles
    * - ``maps``
      - pass
-     - 3.3
-     - loop of 33 cycles, one pass in 39 cycles; seven placements explain the insert race
+     - 6.3
+     - loop of 33 cycles, one pass in 40 cycles
    * - ``order``
      - pass
-     - 1.1
+     - 1.4
      - one flow of one-pass packets at 1,190 Mpps
    * - ``backpressure``
      - pass
      - 0.4
-     - longest stay 476 cycles at one verdict in five, against the bound of 2,364
+     - ``STATUS`` reads 33 in flight with the table as full as it gets
    * - ``abort``
      - pass
-     - 0.7
+     - 0.8
      -
    * - ``checksum``
      - pass
-     - 0.1
-     - 225 frames
+     - 1.0
+     -
    * - ``csr``
      - pass
-     - 2.3
+     - 2.6
      -
    * - ``reset_core``
      - pass
-     - 1.1
+     - 1.3
      -
    * - ``reset_csr``
      - pass
-     - 1.3
+     - 1.4
      -
    * - ``reset_min``
      - pass
-     - 1.8
+     - 1.7
      -
    * - ``random``, seed 1
      - pass
-     - 5.0
+     - 2.0
      -
    * - ``random``, seed 2
      - pass
-     - 3.6
+     - 2.0
      -
 
-The runs take about 21 s together, 24.5 s as the sign-off command measures them. Besides the twelve
-runs, every test passed with seeds 3 to 5, and the random test with seeds 10 to 39. The checks were
-seen to fail when the model was altered (two ALU operations per word instead of one, or bit 63 of a
-key left out of its bucket).
+The sign-off command counts 21.8 s for the twelve runs. Two passes for each packet allow one
+descriptor every two cycles at most, 595.0 Mpps at 1.19 GHz, and the design reaches it. The figure
+counts the cycles between two verdicts, and a few cycles of jitter at either end move it by about
+0.1, which is why it can read a little above 595.0. With seeds 2 to 7 it reads 595.4 or 595.5.
+
+Besides the twelve runs, every test passed with seeds 3 to 5 and the random test with seeds 10 to
+39. The final revision, built from the base RTL with its patch, passes every test too (``ID`` reads
+0x50504501, atomics included, and the random test with seeds 1 to 12). The checks were seen to fail
+when the model was altered (two ALU operations per word instead of one, or bit 63 of a key left out of
+its bucket).
+
+A trial of the sign-off command's mutant check on the base RTL caught 26 of 30 mutants drawn over
+all modules (the bar is 26) and 18 of 20 in control logic (the bar is 14). No run shows a
+difference at the ports for these survivors:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Mutant
+     - Note
+   * - In-flight table: the tail bit is left alone when a new packet links to an older one of its flow
+     - The youngest-link and mixed-pass tests pass with it
+   * - Dispatch: a fresh packet's meta word chosen as for another kind of slot
+     -
+   * - Tile 3: a store with base ``len`` addressed from L3
+     - Such a store writes nothing, so its address is not seen
+   * - In-flight table: the done flag not cleared when an entry is taken
+     -
+   * - In-flight table: the next-address field of the wrong entry set when an entry is taken (control)
+     - Not seen with a program that never sets the next address either
+   * - Register port: first stage of the request synchronizer without a reset (control)
+     - The running clock flushes it within two cycles
 
 Limits
 ------
@@ -290,8 +322,10 @@ These cases are not checked, or checked less than the rest:
   circulating contexts take every slot before a fresh descriptor can. The table never holds 48, so the
   backpressure test deepens the recirculation queue with register accesses instead, and checks only
   that every verdict is exact afterwards.
-* Final-revision atomics are modelled and used when ``ID`` reads the final revision, but only the base
-  revision was run.
+* The final revision was run from a copy of the RTL with its patch applied, outside the sign-off
+  command. There the random runs use the atomics and the maps run adds fetch-adds on one entry.
+* Gate-level runs were not made here. They are the sign-off command's, from the synthesized and the
+  final netlists.
 * Changing ``START_ADDR``, ``PASS_LIMIT`` or ``abort_all`` between a descriptor's acceptance and its
   grant, and microcode written while packets are in flight, are left out, since which packets see the
   change depends on timing that the specification leaves open. The ``abort_all`` test under traffic

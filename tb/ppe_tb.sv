@@ -82,6 +82,8 @@ package ppe_tb_pkg;
   localparam int PROGRAM_UPDATE_ATOMIC = 23;
   localparam int PROGRAM_WRITER = 25;
   localparam int PROGRAM_REPEAT = 27;
+  localparam int PROGRAM_SWEEP_INSERT = 28;
+  localparam int PROGRAM_SWEEP_LOOKUP = 29;
   localparam int SCRIPT_TILE = 2;
   localparam int COUNTER_TILE = 0;
 
@@ -723,7 +725,8 @@ package ppe_tb_pkg;
           bus.desc_header <= send_queue[0].original;
           bus.desc_len <= send_queue[0].length;
           bus.desc_handle <= send_queue[0].handle;
-        end else begin
+        end else if (taken || bus.desc_valid !== 1'b0) begin
+          // the fields carry nothing while desc_valid is low
           bus.desc_valid <= 1'b0;
           bus.desc_len <= 16'(random32());
           bus.desc_handle <= 16'(random32());

@@ -132,7 +132,8 @@
       if (kind <= KIND_ICMP4 || kind == KIND_BAD_CHECKSUM) begin
         fix_checksum(frame, l3);
         if (kind == KIND_BAD_CHECKSUM) set_frame_word(frame, l3 + 10, frame_word(frame, l3 + 10) ^ 16'(1 + below(16'hFFFE)));
-        // the all-ones checksum word is left out, because its two readings in one's complement differ
+        // A received checksum of 0xFFFF is avoided. There the specification's formula and its rule that an
+        // unchanged header leaves unchanged give different words.
         if (frame_word(frame, l3 + 10) == 16'hFFFF) set_frame_word(frame, l3 + 10, 16'hFFFE);
       end
       frame_length = length > 0 ? length : 64 + below(1400);
@@ -382,13 +383,30 @@
       put_pass(PROGRAM_UPDATE_ATOMIC + 1, words);
     endtask
 
-    // one word per tile and no next address, so the pass repeats; each pass counts in R1 and stores it
+    // no word sets the next address, so the pass repeats; each pass counts in R1 and stores it
     task load_repeat_program();
       ppe_word words[TILES];
       clear_words(words);
       words[1].op(0, OP_ADD, 1, SRC_IMM, 0, 1);
       words[2].store(2, BASE_ABS, 62, 1);
       put_pass(PROGRAM_REPEAT, words);
+    endtask
+
+    // Map sweep: one program inserts the flow hash with the length as value on all four tiles, the other
+    // looks it up on each tile and stores the four results at bytes 40 to 45 and in R1.
+    task load_sweep_programs();
+      ppe_word words[TILES];
+      clear_words(words);
+      for (int t = 0; t < TILES; t++) words[t].map(MAP_UPDATE, 2, 1, 0);
+      words[3].finish();
+      put_pass(PROGRAM_SWEEP_INSERT, words);
+      clear_words(words);
+      for (int t = 0; t < TILES; t++) begin
+        if (t > 0) words[t].store(2, BASE_ABS, 38 + 2 * t, 3);
+        words[t].map(MAP_LOOKUP, 2, 0, t == 3 ? 1 : 3);
+      end
+      words[3].finish();
+      put_pass(PROGRAM_SWEEP_LOOKUP, words);
     endtask
 
     // a program that writes a map and the header, for the abort-all bit

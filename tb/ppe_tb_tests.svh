@@ -652,31 +652,37 @@
       check_keys(COUNTER_TILE, keys);
     endtask
 
-    // packets of one and two passes in the same flows, with vout_ready low for a while
+    // packets of one, two and four passes in the same flows, with vout_ready low for a while
     task order_mixed_passes();
       bit [15:0] flows[3] = '{16'h0A11, 16'h0B22, 16'h0C33};
+      int programs[3] = '{PROGRAM_TWO_PASS, PROGRAM_ONE_PASS, PROGRAM_REPEAT};
       begin_load();
       load_read_only_programs();
+      load_repeat_program();
       set_control(3'b000);
+      set_pass_limit(4);
       host_map(MAP_UPDATE, 1, flow_key(flows[0]), 64'h0000_0000_0000_1234);
       host_map(MAP_UPDATE, 1, flow_key(flows[2]), 64'hFFFF_0000_0000_0001);
-      for (int round = 0; round < 6; round++) begin
-        set_start(round % 2 == 0 ? PROGRAM_TWO_PASS : PROGRAM_ONE_PASS);
-        ready_mode = round < 4 ? READY_LOW : READY_RANDOM;
+
+      // one, two and four passes in turn, verdicts let out a few at a time
+      for (int round = 0; round < 12; round++) begin
+        set_start(programs[round % 3]);
+        ready_mode = round < 9 ? READY_LOW : READY_RANDOM;
         ready_param = 30;
-        for (int i = 0; i < 6; i++) offer(random_packet(flows[below(3)], 1));
+        for (int i = 0; i < 5; i++) offer(random_packet(flows[below(round < 6 ? 2 : 3)], 1));
         wait_offered();
-        wait_cycles(round % 3 == 2 ? 300 : 80);
-        if (round == 3) begin
+        wait_cycles(round % 4 == 3 ? 300 : 80);
+        if (round < 9) begin
           ready_mode = READY_HIGH;
-          wait_cycles(3);
+          wait_cycles(1 + below(6));
           ready_mode = READY_LOW;
         end
       end
       ready_mode = READY_RANDOM;
       ready_param = 50;
-      wait_drained(10000, "mixing one and two passes");
+      wait_drained(10000, "mixing one, two and four passes");
       ready_mode = READY_HIGH;
+      set_pass_limit(8);
     endtask
 
     // A leaves while B of its flow still runs, and C of the flow then takes a freed entry, likely A's own
@@ -794,7 +800,7 @@
       set_start(PROGRAM_TWO_PASS);
       set_control(3'b000);
 
-      // the table full and the queue at its deepest
+      // vout_ready low until no more descriptors get in
       ready_mode = READY_LOW;
       first = accepted_list.size();
       for (int i = 0; i < 80; i++) offer(random_packet(16'(16'h5000 + i), 1));
@@ -1003,7 +1009,7 @@
           if (source != SRC_FIELD || chance(80)) words[t].load(1 << below(4), below(3), below(64));
           words[t].op(0, opcode, dst, source, below(4), imm, chance(75) ? PRED_ALWAYS : 1 + below(2));
           words[t].op(1, below(16), below(4), below(4), below(4), random32(), below(4));
-          words[t].store(8, chance(50) ? BASE_ABS : below(4), chance(50) ? 8 * t + 24 : below(64), dst,
+          words[t].store(8, (j + t) % 4, (j + t) % 4 == BASE_ABS ? 8 * t + 24 : below(64), dst,
                          opcode >= OP_EQ ? PRED_SET : PRED_ALWAYS);
         end
         words[3].finish();
@@ -1083,12 +1089,14 @@
           if (writable[i] == REG_CONTROL) value[0] = 1'b1;
           reg_write(writable[i] | 20'(below(4)), value);
           reg_check(writable[i] | 20'(below(4)), "on read-back");
+          reg_check(writable[i], "on a second read");
         end
       end
       for (int i = 0; i < 8; i++) begin
         bit [31:0] value = random32();
         reg_write(REG_UCODE_DATA + 20'(4 * i), value);
         reg_check(REG_UCODE_DATA + 20'(4 * i), "on read-back");
+        reg_check(REG_UCODE_DATA + 20'(4 * i), "on a second read");
       end
 
       // read-only and unlisted addresses ignore writes
@@ -1205,7 +1213,7 @@
       end
     endtask
 
-    // waits a random time inside the current clk cycle
+    // a random wait shorter than the span
     task random_phase(real span_ns);
       real delay = span_ns * below(1000) / 1000.0 + 0.001;
       #(delay);
@@ -1215,7 +1223,7 @@
       core_reset(cycles * period_ns + 0.01);
     endtask
 
-    // a core reset in mid-traffic, from the given cycle of a register access
+    // a core reset in mid-traffic, three times
     task reset_core_traffic();
       value_t key = flow_key(16'h7003);
       for (int round = 0; round < 3; round++) begin
@@ -1335,9 +1343,31 @@
       end
     endtask
 
+    // one flow in every bucket, its entry written on every tile and looked up on every tile
+    task map_sweep(bit insert);
+      tb_packet packets[$];
+      if (insert) begin
+        set_start(PROGRAM_SWEEP_INSERT);
+        for (int b = 0; b < BUCKETS; b++) packets.push_back(make_packet(KIND_UDP4, 0, 5, hash_in_bucket(b, 1 + b % 97), 1));
+        send_all(packets, 5000, "writing an entry into every bucket");
+        packets.delete();
+      end
+      set_start(PROGRAM_SWEEP_LOOKUP);
+      for (int b = 0; b < BUCKETS; b++) packets.push_back(make_packet(KIND_TCP4, 0, 5, hash_in_bucket(b, 1 + b % 97), 1));
+      send_all(packets, 5000, "looking up every bucket");
+    endtask
+
     task test_reset_core();
       load_reset_programs();
+      load_sweep_programs();
       set_control(3'b000);
+
+      // every bucket of every map holds an entry, and a core reset empties them all
+      map_sweep(1);
+      @(posedge bus.clk);
+      random_phase(period_ns);
+      core_reset_now(16);
+      map_sweep(0);
       reset_core_traffic();
       reset_core_access();
       reset_core_pending();
