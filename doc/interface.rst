@@ -191,7 +191,9 @@ byte 63.
 
 At the verdict the checksum word is replaced by ``~(V' + D)``, where ``V'`` is the same sum over the
 final header window (same L3 and IHL as at extraction). A header with a wrong checksum therefore
-leaves with the same error, and a header that no store changed leaves unchanged.
+leaves with the same error, and a header that no store changed leaves unchanged, except that a
+received checksum word of 0xFFFF (negative zero, which a correct sender never writes) may leave as
+0x0000.
 
 Context and program
 -------------------
