@@ -36,9 +36,13 @@ step unit_top bash tb/unit/run_top.sh
 step bench_top signoff_step signoff/ppe.toml --only lock,design,bench,mutants -j 8
 step bench_tile signoff_step signoff/ppe_tile.toml --only lock,design,bench -j 4
 step flow_tile make ci-tile
-step early_tile signoff_step signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def
+step early_tile signoff_step signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def -j 4
 step flow_top make top-ci
-step early_top signoff_step signoff/ppe.toml --early build/top-base/place/ppe.def
+early_top() {
+  make top-views TOP_TILE_STAGE=3_3_place_gp && signoff_step signoff/ppe.toml --early build/top-base/place/ppe.def -j 4
+}
+
+step early_top early_top
 
 echo "CI failures:${failures:- none}"
 echo "$passed passed, $failed failed"

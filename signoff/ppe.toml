@@ -30,3 +30,9 @@ model = ["macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["macros/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "ppe_tile"
+lef = "build/top-$rev/views/ppe_tile.lef"
+lib = { slow = "build/top-$rev/views/ppe_tile_ss.lib", typical = "build/top-$rev/views/ppe_tile_tt.lib", fast = "build/top-$rev/views/ppe_tile_ff.lib" }
+gds = "build/tile-$rev/layout/results/6_final.gds"
