@@ -332,8 +332,8 @@ These cases are not checked, or checked less than the rest:
   accepts either verdict per packet but requires one run of aborted packets.
 * Programs where two tiles of one pass set ``next``, and a ``next`` word with the end bit but not the
   set bit, are not generated.
-* Received IPv4 checksums of 0xFFFF are not generated. There the specification's formula and its
-  statement that an unchanged header leaves unchanged give different words.
+* Received IPv4 checksums of 0xFFFF are not generated. The specification lets such a word leave as
+  0x0000, so a check there would have to accept either word.
 * The order between flows is free and not checked. The slot order that the map tests assume (fresh
   descriptors granted in arrival order, a recirculating context back one loop after its grant) holds
   in an idle pipeline and is measured, not specified.
