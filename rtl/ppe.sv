@@ -563,6 +563,7 @@ module ppe
     .clk           (clk),
     .rst_n         (core_reset_n),
     .in_valid      (crossing_valid),
+    .in_valid_next (verdict_valid),
     .in_header     (crossing_header),
     .in_len        (crossing_len),
     .in_handle     (crossing_handle),
