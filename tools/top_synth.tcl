@@ -49,7 +49,11 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # clock gates
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# The verdict output register and its per-lane copies of the read select and valids load under
+# vout_ready, which arrives late in the cycle, so they keep plain enables. A gate's enable would
+# have to settle before the clock edge reaches the gate.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 \
+  -except {u_vout_fifo.out_* u_vout_fifo.read_select* u_vout_fifo.in_valid_lane*}
 
 read_sdc -read_dir /opt/signoff $sdc
 
