@@ -239,3 +239,51 @@ With the verdict outputs registered and the checksum in three stages, the same f
 The next change is to keep clock gates off the output register (its enable is a late input), to
 give the output store's select a registered copy per byte lane, and to let timing repair after
 the clock tree act on the reset gates. These were not done in this run.
+
+Output stage without late clock-gate enables
+--------------------------------------------
+
+The five failing gating checks sat on the clock gates of the output stage's six-entry store, whose
+write enable depended on ``vout_ready``. The store now writes every incoming verdict whatever
+``vout_ready`` does, the output register and its select copies are kept out of clock gating, and
+each 64-bit lane has its own registered read select. Placed at the slow corner, before any repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output stage
+     - Setup WNS (ps)
+     - Setup TNS (ns)
+     - WNS, own registers (ps)
+     - Hold WNS (ps)
+     - Failing endpoints
+   * - registered outputs, one select
+     - -406.6
+     - -189.9
+     - -368.4
+     - 4.0
+     - 1,070
+   * - ungated, select per lane
+     - -513.3
+     - -225.4
+     - -342.4
+     - 10.3
+     - 958
+   * - and ``out_valid`` per lane
+     - -462.3
+     - -181.1
+     - -248.1
+     - 11.6
+     - 1,051
+   * - and ``in_valid`` per lane (kept)
+     - -531.4
+     - -175.5
+     - -272.9
+     - 7.0
+     - 948
+
+The worst paths are now wire length, not logic depth: ``vout_ready`` reaches the lanes' 561 load
+multiplexers through about 220 ps of buffers and then long-wire buffers (-531 ps), a register-port
+staging bit reaches ``scan_out[8]`` (-527 ps, csr_clk), and a lane's select flop is placed far from
+its lane (-273 ps). Timing repair after the clock tree, and a placement constraint that keeps each
+lane's copies beside its pins, come next. The top's placed timing therefore stays an open item.
