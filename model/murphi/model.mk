@@ -3,9 +3,13 @@
 MODEL_BUILD ?= build/model
 MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) sh model/murphi/run.sh
 
-.PHONY: model model-faults
+.PHONY: model model-faults model-tools
 
-model:
+# the model checker comes from Debian's package
+model-tools:
+	command -v rumur > /dev/null || { apt-get update -qq && apt-get install -y -qq rumur; }
+
+model: model-tools
 	$(MODEL_CHECK) ppe_map map_base pass
 	$(MODEL_CHECK) ppe_map map_base_two_buckets pass BUCKETS=2 KEYS_PER_BUCKET=1
 	$(MODEL_CHECK) ppe_map map_final pass FINAL=true KEYS_PER_BUCKET=2
@@ -15,7 +19,7 @@ model:
 # Each run plants one fault and passes only if the check reports the expected failure. One thread
 # keeps the search breadth first, so the first error and its trace are the same on every run.
 model-faults: MODEL_CHECK = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=1 sh model/murphi/run.sh
-model-faults:
+model-faults: model-tools
 	$(MODEL_CHECK) ppe_map map_fault_distance3 "no two valid ways" FAULT=1
 	$(MODEL_CHECK) ppe_map map_fault_oldest_wins "no two valid ways" FAULT=2
 	$(MODEL_CHECK) ppe_map map_fault_bucket "old value differs" FAULT=3 BUCKETS=2 KEYS_PER_BUCKET=1
