@@ -69,5 +69,5 @@ the next, so the shift paths are short and only their hold matters.
 Margins in the placed tile
 --------------------------
 
-The run record of the tile's first placement (runs/, tile placement) gives the arrivals that the
+The tile placement run record gives the arrivals that the
 placed tile reaches against these budgets. The budgets are checked there, not loosened to fit.

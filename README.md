@@ -18,13 +18,13 @@ logic between them and the room reserved for the final revision's atomic adder.
 
 The RTL of both levels, the reference model and the top-level testbench are complete and pass. The
 tile and the top are synthesized, floorplanned and placed. Clock trees, routing, GDS and the full
-sign-off run are not done yet, so **the design is not signed off**. Figures come from commit
-`HEAD` of this README's commit and the runs named in the table (records in `runs/`).
+sign-off run are not done yet, so **the design is not signed off**. The figures come from the runs
+named in the table (records in `runs/`) on the RTL of the commit that last changed this table.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
 | Core clock at SS, 0.63 V, 100 C | 0.840 ns | tile placed: worst setup slack +4.1 ps, hold +7.2 ps (ideal clocks) | `tile_placement_base` |
-| | | top placed: see the run record | `top_placement_base` |
+| | | top placed: WNS -531 ps, TNS -175 ns before any repair (open) | `top_placement_base` |
 | Workload rate | at least 595 Mpps | 595.4 Mpps (`FIGURE mpps`, RTL) | sign-off bench check |
 | Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
 | Tile size | 24,000 cells (estimate) | 22,990 cells, 7,382 flops synthesized (`ALU_OPS` = 1) | `tile_first_synthesis` |
@@ -53,7 +53,7 @@ levels, and the floorplan check with its failing test case. It takes about 30 mi
 | `make top-place top-timing` | the top's synthesis, tile views, floorplan and placement, placed timing |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
-| `make model` | the ordering and map-pipeline model checks (outside CI) |
+| `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
 
 Tools needed: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed
