@@ -69,5 +69,5 @@ the next, so the shift paths are short and only their hold matters.
 Margins in the placed tile
 --------------------------
 
-The tile placement run record gives the arrivals that the
-placed tile reaches against these budgets. The budgets are checked there, not loosened to fit.
+The placed tile is timed against these budgets, and met them with every port path inside its share
+(tile placement run record). The budgets are not loosened to fit.
