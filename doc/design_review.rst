@@ -126,8 +126,12 @@ are the run records.
      - A verdict rate of one in five cycles with a 35-cycle loop gave every returning credit to the
        same loop positions, so some finished packets circulated for good.
      - medium
-     - One credit is reserved for the oldest context refused only for lack of credit.
-     - ``backpressure`` (one cycle in five), ordering model
+     - One credit is reserved for the oldest context refused only for lack of credit. The ordering
+       model showed that a reservation kept by the first refused context leaves an older one
+       waiting without bound, so the reservation moves to an older refused context, by an age
+       rank kept in each in-flight entry.
+     - ``backpressure`` (one cycle in five), ordering model, top unit testbench (oldest refused
+       first)
    * - R2-6
      - IPv4 options reaching past byte 63 left the checksum unrecomputable.
      - medium

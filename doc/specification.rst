@@ -143,9 +143,13 @@ always drains. The head's priority is a register-port command, then a recirculat
 held descriptor, then a fresh one.
 
 Idle passes do not count toward the pass limit, and a finished packet keeps its verdict (R2-4).
-When a finished context is refused only for lack of credit and no reservation is held, its index is
-recorded. While it is recorded, other contexts take a credit only if two or more are free, so the
-recorded context leaves within one loop of the next free credit (R2-5).
+Each in-flight entry keeps its age rank, the number of older entries in flight, set at its grant
+and lowered when an older entry frees. A finished context refused only for lack of credit takes
+the output-credit reservation when none is held, or when it is older than the holder. While a
+reservation is held, other contexts take a credit only if two or more are free, so the oldest
+refused context leaves within one loop of the next free credit (R2-5). The ordering model showed
+that keeping the reservation with the first context refused does not bound the wait of an older
+one.
 
 Latency and throughput
 ----------------------

@@ -265,6 +265,8 @@ module ppe
   logic [INDEX_W-1:0] ahead_link_index;
   logic [7:0]         ahead_pass;
   logic               ahead_aborted;
+  logic [5:0]         ahead_rank;
+  logic [5:0]         release_rank;
   logic [15:0]        verdict_entry_handle;
   logic               verdict_entry_ipv4;
   logic [15:0]        verdict_entry_checksum_term;
@@ -302,6 +304,7 @@ module ppe
     .update_flag         (update_flag),
     .release_valid       (release_valid),
     .release_index       (leaving_index),
+    .release_rank        (release_rank),
     .released_valid      (exit_valid && exit_leave),
     .released_index      (exit_index),
     .entry_valid         (entry_valid),
@@ -322,6 +325,7 @@ module ppe
     .ahead_link_index    (ahead_link_index),
     .ahead_pass          (ahead_pass),
     .ahead_aborted       (ahead_aborted),
+    .ahead_rank          (ahead_rank),
     .exit_index          (exit_index),
     .exit_handle         (verdict_entry_handle),
     .exit_ipv4           (verdict_entry_ipv4),
@@ -454,6 +458,7 @@ module ppe
     .ahead_link_index  (ahead_link_index),
     .ahead_pass        (ahead_pass),
     .ahead_aborted     (ahead_aborted),
+    .ahead_rank        (ahead_rank),
     .in_valid          (tile_valid[4]),
     .in_ctx            (tile_ctx[4]),
     .in_meta           (tile_meta[4]),
@@ -466,6 +471,7 @@ module ppe
     .update_aborted    (update_aborted),
     .update_flag       (update_flag),
     .release_valid     (release_valid),
+    .release_rank      (release_rank),
     .credit_return     (credit_return),
     .out_valid         (exit_valid),
     .out_leave         (exit_leave),

@@ -4,7 +4,8 @@
 // finished packet (done, aborted or at the pass limit) leaves for the verdict unit when its link
 // is clear and it gets an output credit, and its entry is released at that edge; otherwise it
 // goes around again as an idle pass. The entry fields the decision needs are read while the
-// slot passes tile 3 and travel beside it, with the link cleared by any release on the way.
+// slot passes tile 3 and travel beside it, with the link cleared and the age rank lowered by any
+// release on the way. One credit is reserved for the oldest context refused for lack of credit.
 
 module ppe_exit
   import ppe_pkg::*;
@@ -21,6 +22,7 @@ module ppe_exit
   input  logic [INDEX_W-1:0] ahead_link_index,
   input  logic [7:0]         ahead_pass,
   input  logic               ahead_aborted,
+  input  logic [5:0]         ahead_rank,
 
   // tile 3 output
   input  logic               in_valid,
@@ -37,6 +39,7 @@ module ppe_exit
   output logic               update_aborted,
   output logic               update_flag,
   output logic               release_valid,
+  output logic [5:0]         release_rank,
 
   // output credits
   input  logic               credit_return,
@@ -70,6 +73,7 @@ module ppe_exit
   logic [7:0]         beside_count [1:TILE_RANKS-1];
   logic               beside_limit [2:TILE_RANKS-1];
   logic               beside_aborted [1:TILE_RANKS-1];
+  logic [5:0]         beside_rank [1:TILE_RANKS-1];
 
   assign ahead_index = beside_index;
   assign pass_limit = (cfg_pass_limit == 8'd0) ? 8'd1 : cfg_pass_limit;
@@ -81,12 +85,14 @@ module ppe_exit
     beside_count[1] <= ahead_pass + 8'd1;
     beside_aborted[1] <= ahead_aborted;
     beside_limit[2] <= beside_count[1] >= pass_limit;
+    beside_rank[1] <= ahead_rank - {5'd0, release_valid && (ahead_rank > release_rank)};
     for (int r = 2; r < TILE_RANKS; r++) begin
       beside_link_valid[r] <= beside_link_valid[r-1]
                               && !(release_valid && (beside_link_index[r-1] == entry_index));
       beside_link_index[r] <= beside_link_index[r-1];
       beside_count[r] <= beside_count[r-1];
       beside_aborted[r] <= beside_aborted[r-1];
+      beside_rank[r] <= beside_rank[r-1] - {5'd0, release_valid && (beside_rank[r-1] > release_rank)};
     end
     for (int r = 3; r < TILE_RANKS; r++) begin
       beside_limit[r] <= beside_limit[r-1];
@@ -129,7 +135,10 @@ module ppe_exit
   logic               two_free;
   logic               reserved_valid;
   logic [INDEX_W-1:0] reserved_index;
+  logic [5:0]         reserved_rank;
   logic               own_reservation;
+  logic               older_than_holder;
+  logic               take_reservation;
   logic               credit_ok;
   logic               ready_to_leave;
   logic               leave;
@@ -143,6 +152,10 @@ module ppe_exit
   assign leave = ready_to_leave && credit_ok;
   assign refused = ready_to_leave && !credit_ok;
 
+  // the reservation moves to a refused context older than its holder
+  assign older_than_holder = beside_rank[TILE_RANKS-1] < reserved_rank;
+  assign take_reservation = refused && (!reserved_valid || older_than_holder);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= 3'(CREDITS);
@@ -151,15 +164,18 @@ module ppe_exit
       credits <= credits - {2'd0, leave} + {2'd0, credit_return};
       if (leave && own_reservation) begin
         reserved_valid <= 1'b0;
-      end else if (refused && !reserved_valid) begin
+      end else if (take_reservation) begin
         reserved_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (refused && !reserved_valid) begin
+    if (take_reservation) begin
       reserved_index <= entry_index;
+      reserved_rank <= beside_rank[TILE_RANKS-1];
+    end else if (release_valid && (reserved_rank > release_rank)) begin
+      reserved_rank <= reserved_rank - 6'd1;
     end
   end
 
@@ -174,6 +190,7 @@ module ppe_exit
   assign update_aborted = aborted_now;
   assign update_flag = in_meta[META_FLAG];
   assign release_valid = leave;
+  assign release_rank = beside_rank[TILE_RANKS-1];
 
   // exit register
   always_ff @(posedge clk) begin

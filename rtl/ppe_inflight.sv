@@ -4,7 +4,8 @@
 // written from the grant register one edge after the grant, linked to the youngest entry of its
 // flow, and tile 3's exit writes the per-pass fields back. When an entry is released every link
 // that points to it is cleared, and the link being written is dropped if its target was released
-// at this edge or the one before, so a reused index never inherits an old link.
+// at this edge or the one before, so a reused index never inherits an old link. Each entry also
+// keeps its age rank, the number of older valid entries, for the exit's credit reservation.
 
 module ppe_inflight
   import ppe_pkg::*;
@@ -38,6 +39,7 @@ module ppe_inflight
   input  logic                     update_flag,
   input  logic                     release_valid,
   input  logic [INDEX_W-1:0]       release_index,
+  input  logic [5:0]               release_rank,
   input  logic                     released_valid,
   input  logic [INDEX_W-1:0]       released_index,
 
@@ -64,6 +66,7 @@ module ppe_inflight
   output logic [INDEX_W-1:0]       ahead_link_index,
   output logic [7:0]               ahead_pass,
   output logic                     ahead_aborted,
+  output logic [5:0]               ahead_rank,
 
   // read for the packet in the exit register
   input  logic [INDEX_W-1:0]       exit_index,
@@ -88,6 +91,7 @@ module ppe_inflight
   logic                     ipv6 [ENTRIES];
   logic [3:0]               ihl [ENTRIES];
   logic [15:0]              checksum_term [ENTRIES];
+  logic [5:0]               rank [ENTRIES];
 
   logic alloc_link_kept;
 
@@ -148,6 +152,18 @@ module ppe_inflight
     end
   end
 
+  // age rank. A new entry counts the valid entries after this edge's release. The exit supplies
+  // the rank of the entry it releases from its own pipeline, so no table read sits on that path.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (alloc_valid && (alloc_index == INDEX_W'(e))) begin
+        rank[e] <= inflight_count - {5'd0, release_valid};
+      end else if (release_valid && (rank[e] > release_rank)) begin
+        rank[e] <= rank[e] - 6'd1;
+      end
+    end
+  end
+
   // allocation only takes a free entry, and only the exit writes a valid one
   always_ff @(posedge clk) begin
     if (rst_n && alloc_valid) begin
@@ -155,6 +171,9 @@ module ppe_inflight
     end
     if (rst_n && update_valid) begin
       assert (entry_valid[update_index]);
+    end
+    if (rst_n && release_valid) begin
+      assert (release_rank == rank[release_index]);
     end
   end
 
@@ -180,6 +199,7 @@ module ppe_inflight
   assign ahead_link_index = link_index[ahead_index];
   assign ahead_pass = pass[ahead_index];
   assign ahead_aborted = aborted[ahead_index];
+  assign ahead_rank = rank[ahead_index];
 
   assign exit_handle = handle[exit_index];
   assign exit_ipv4 = ipv4[exit_index];

@@ -264,6 +264,8 @@ module ppe_top_tb;
   longint      last_latency = 0;
   int          ready_percent = 100;
   int          desc_gap_percent = 0;
+  int          ready_budget = -1;
+  int          received_order [$];
 
   task automatic fail(string message);
     errors++;
@@ -282,7 +284,9 @@ module ppe_top_tb;
       desc_len <= pending_len[0];
       desc_handle <= 16'(next_handle);
     end
-    vout_ready <= $urandom_range(99) < ready_percent;
+    // a budget of zero or more gives exactly that many handshakes
+    if (ready_budget >= 0) vout_ready <= ready_budget > 0;
+    else vout_ready <= $urandom_range(99) < ready_percent;
   end
 
   always @(posedge clk) begin
@@ -304,6 +308,8 @@ module ppe_top_tb;
       expect_t e;
       handle = int'(vout_handle);
       received++;
+      received_order.push_back(handle);
+      if (ready_budget > 0) ready_budget--;
       if (!expected.exists(handle)) begin
         fail($sformatf("verdict for unknown handle %0d", handle));
       end else begin
@@ -337,6 +343,9 @@ module ppe_top_tb;
   int  idle_slots = 0;
   bit  watch_flows = 1'b0;
   bit  count_idle = 1'b0;
+  longint first_refusal [int];
+  int  age_order [$];
+  int  rank_checks = 0;
 
   always @(posedge clk) begin
     if (!rst_n || !dut.core_reset_n) begin
@@ -347,6 +356,9 @@ module ppe_top_tb;
       if (int'(dut.status_inflight) > inflight_peak) inflight_peak = int'(dut.status_inflight);
       if (int'(dut.u_recirc_queue.stored) > queue_peak) queue_peak = int'(dut.u_recirc_queue.stored);
       if (dut.u_exit.refused) begin
+        int refused_handle;
+        refused_handle = int'(dut.u_inflight.handle[dut.u_exit.entry_index]);
+        if (!first_refusal.exists(refused_handle)) first_refusal[refused_handle] = cycle;
         refusals++;
         if (ready_percent == 100) refusals_with_ready++;
       end
@@ -356,6 +368,28 @@ module ppe_top_tb;
         same_edge_release++;
       end
       if (count_idle && !dut.u_dispatch.out_valid) idle_slots++;
+
+      // age ranks against the allocation order
+      if (!dut.core_reset_n) begin
+        age_order.delete();
+      end else begin
+        foreach (age_order[i]) begin
+          rank_checks++;
+          if (int'(dut.u_inflight.rank[age_order[i]]) != i) begin
+            fail($sformatf("entry %0d has rank %0d, %0d older entries valid",
+                           age_order[i], dut.u_inflight.rank[age_order[i]], i));
+          end
+        end
+        if (dut.u_inflight.release_valid) begin
+          foreach (age_order[i]) begin
+            if (age_order[i] == int'(dut.u_inflight.release_index)) begin
+              age_order.delete(i);
+              break;
+            end
+          end
+        end
+        if (dut.u_inflight.alloc_valid) age_order.push_back(int'(dut.u_inflight.alloc_index));
+      end
       if (watch_flows) begin
         for (int i = 0; i < ENTRIES; i++) begin
           for (int j = i + 1; j < ENTRIES; j++) begin
@@ -597,6 +631,50 @@ module ppe_top_tb;
     drain(5000);
     report("management slot", errors == errors_before && value == 32'h1234_5679,
            $sformatf("MAP_RESULT_LO %h", value));
+
+    // credit reservation: with the output stage full, the younger B (one pass) is refused first,
+    // then the older A (three passes). A must take the reservation and leave first when one
+    // credit comes back.
+    errors_before = errors;
+    ready_budget = 0;
+    for (int i = 0; i < VOUT_DEPTH + 1; i++) send(flow_header(8000 + i, 1, 2), 16'(i));
+    send(flow_header(8100, 3, 2), 16'd100);
+    send(flow_header(8200, 1, 2), 16'd200);
+    begin
+      int a_handle;
+      int b_handle;
+      int a_position;
+      int b_position;
+      bit b_refused_first;
+      longint start;
+      a_handle = next_handle + VOUT_DEPTH + 1;
+      b_handle = a_handle + 1;
+      first_refusal.delete();
+      received_order.delete();
+      start = cycle;
+      while (!(first_refusal.exists(a_handle) && first_refusal.exists(b_handle)) && cycle - start < 2000) begin
+        @(posedge clk);
+      end
+      b_refused_first = first_refusal.exists(a_handle) && first_refusal.exists(b_handle)
+                        && first_refusal[b_handle] < first_refusal[a_handle];
+      repeat (100) @(posedge clk);
+      for (int i = 0; i < 2; i++) begin
+        ready_budget = 1;
+        repeat (150) @(posedge clk);
+      end
+      ready_budget = -1;
+      drain(5000);
+      a_position = -1;
+      b_position = -1;
+      foreach (received_order[i]) begin
+        if (received_order[i] == a_handle) a_position = i;
+        if (received_order[i] == b_handle) b_position = i;
+      end
+      report("oldest refused first", errors == errors_before && b_refused_first
+             && a_position >= 0 && b_position > a_position,
+             $sformatf("B refused first: %0d, verdict positions A %0d, B %0d, %0d ranks checked",
+                       b_refused_first, a_position, b_position, rank_checks));
+    end
 
     // nothing left behind
     errors_before = errors;
