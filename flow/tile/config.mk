@@ -27,7 +27,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # Cells kept out of repair. The platform assigns this list itself, so it is overridden here. Flops and clock gates
 # stay LVT, and the flop swap has a scan twin only for DFFHQN.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
-                                 DFFHQN*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDFL*
+                                 DFFHQN*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDFL* ICG*DC*
 
 # outline, as derived in Stage tile floorplan: 129.600 x 150.120 um, core 1.08 um inside on every side
 export DIE_AREA = 0 0 129.600 150.120

@@ -1,0 +1,150 @@
+Stage tile floorplan
+====================
+
+The context enters the tile on its west edge and leaves on its east edge, one rank of registers
+per stage. The map memories stand in two columns in the middle of that flow, with the map spine
+between them, and the microcode memory sits in the north-west corner, next to the input rank that
+reads it. The context crosses both columns over the memories on M6 and through the gaps between
+them on M2 and M4. The settings are in ``flow/tile/config.mk`` and the hooks beside it.
+
+Outline
+-------
+
+The outline is sized so that cells, taps and memories take 44% of the core in the ``base``
+revision, as the specification asks, from the placed tile (``ALU_OPS`` = 1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Area (um2)
+   * - Standard cells after detailed placement, scan flops, port buffers and the ``scan_en``
+       tree included
+     - 4,388
+   * - Taps and end caps
+     - 124
+   * - Eight 128x64 register files and the 64x256 memory
+     - 3,803
+   * - Total
+     - 8,315
+
+8,315 / 0.44 = 18,900 um2 of core. The height is set by a column of four register files
+(4 x 33.6 um) with three 4 um gaps, 146.4 um, so the core is 147.96 um high (548 rows) and
+127.44 um wide (2,360 sites), 18,856 um2, which gives 44.1%. With a margin of 1.08 um on every
+side (4 rows, 20 sites) the die is 129.600 x 150.120 um. The ``final`` revision adds about 8% of
+tile logic, some 350 um2, which brings it to about 46% in the same outline.
+
+The outline, pins and memory sites are shared by both revisions. They follow the tile's RTL at the
+time of writing and are fixed at RTL freeze; the top takes them from the tile's LEF.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - x (um)
+     - y (um)
+     - Orientation
+     - Pins face
+   * - Microcode, ``fakeram7_64x256``
+     - 4.696 to 37.946
+     - 102.240 to 149.040
+     - MY
+     - east, to the tile's centre
+   * - Key ways 0 to 3, ``fakeregfile_128x64``
+     - 59.298 to 67.658
+     - 115.440, 77.808, 40.224 and 2.592 upwards, 33.6 each
+     - MY
+     - east, into the spine
+   * - Value ways 0 to 3, ``fakeregfile_128x64``
+     - 89.230 to 97.590
+     - as the key ways
+     - R0
+     - west, into the spine
+
+The memories are found by their master's name and sorted by instance name, so way 0 is at the
+north end. Both columns and the microcode memory are flush with the north edge of the core. The
+gaps between the microcode memory and the key column (21.4 um) and between the columns (21.6 um,
+the spine) are at least 20 um, so that the rows between the 3 um halos are 14 um wide and still
+get taps.
+
+Every memory's y is a multiple of 0.048 um, which puts each M4 pin on an M4 track. The pin edge of
+each memory stands midway between two pairs of the grid's upright M5 straps, on the phase of the
+M5 tracks at which the track just outside the pins is 0.034 um from them, and an M5 obstruction
+runs along each pin edge from 0.074 um inside to 0.3 um outside. Without these, a routing trial
+left 685 to 1,352 violations at one column's pin edge, where the router dropped vias onto the pins
+and met the memory's own M4 supply bars (run record "Tile floorplan: routing trials").
+
+In the ``base`` revision a partial placement blockage (at most 20% cells) keeps 6 um of the spine
+beside value ways 1 and 2 nearly free, for the ``final`` revision's atomic adder and forwarding
+select. It ends 0.5 um short of the rows' end caps.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Place
+     - Layer
+   * - ``in_valid``, ``in_meta``, ``in_ctx``
+     - west
+     - from y = 149.12 down to 30 um, in that order, highest bit first, 0.143 um apart
+     - M4 and M6 alternately
+   * - ``out_valid``, ``out_meta``, ``out_ctx``
+     - east
+     - each at the height and on the layer of its ``in_`` twin
+     - M4 and M6 alternately
+   * - ``scan_in[7:0]``, ``scan_en``, ``rst_n``, ``clk``, ``scan_out[0:7]``
+     - south
+     - ``clk`` at the middle (x = 64.8 um), the others 0.96 um apart
+     - M5
+
+A tile's outputs therefore meet the next tile's inputs straight across the channel. No context pin
+lies in the 30 um of a side edge nearest the south edge, which faces the row channel and the top's
+keep-out. M6 pins keep 0.1 um from the M6 supply straps and south pins from the M5 straps; a pin
+moves to the nearest free track.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+   * - M1, M2
+     - 0.018 um rails along the rows
+   * - M5
+     - 0.12 um, VSS and VDD 0.072 um apart, every 2.7 um, upright
+   * - M6
+     - 0.16 um, 0.096 um apart, every 5.4 um; these are the tile's supply pins
+   * - M4 to M5
+     - vias onto the memories' M4 supply bars, wherever an M5 strap crosses them
+
+M5 runs at 2.7 um rather than the platform's 5.4 um because the M2 rails carry the cells' current
+to the nearest strap, and with 5.4 um the drop reached 1.8% on VDD in an estimate with the
+specification's memory powers (3 and 4 mW), against the tile's 1%. With 2.7 um the same estimate
+gave 0.90%. The M6 straps are narrower than the platform's (0.16 against 0.288 um) to leave M6,
+the only layer that crosses the memories, more tracks; every M6 strap is a pin, so their width does
+not enter the tile's own drop.
+
+Scan and placement
+------------------
+
+After the floorplan every DFFHQN becomes the SDFH of the same drive under the same name, and the
+clock gates' test enables move to ``scan_en`` (``flow/tile/scan_swap.tcl``). After a first global
+placement the scan flops are cut into eight stripes of equal count from west to east. Chain k runs
+north through the west half of stripe k and back south through its east half, from ``scan_in[k]``
+to ``scan_out[k]``, so that it starts and ends near the south pins (922 or 923 flops each). The
+``scan_en`` net gets a tree of its own, 24 loads a buffer at the leaves and 8 above
+(``flow/tile/scan_stitch.tcl``).
+
+The placer aims at a density of 0.42. At 0.55 the registers gathered in the middle of the tile's
+height, and the context crossed the value column there: global routing left about 800 tracks of
+overflow on M6. At 0.42 it left 133 and 62 in two trials, and the trials routed without violations.
+Signals route on M2 to M6, and the clock from M4 up.
