@@ -88,7 +88,8 @@
  "macros": [
   "fakeregfile_128x64",
   "fakeram7_64x256",
-  "fakeregfile_64x64"
+  "fakeregfile_64x64",
+  "ppe_tile"
  ],
  "platform": "asap7",
  "flow": {
