@@ -4,3 +4,4 @@ tile_placement_base,tile,base,detailed placement,0.0,0.0,7.2,0.099 (global place
 top_placement_base_tileviews,top,base,detailed placement,-701.3,-289710,12.8,-,-,-,runs/top_placement_base.rst
 top_placement_base_registered_vout,top,base,detailed placement,-406.6,-189872,4.0,-,-,-,runs/top_placement_base.rst
 top_placement_base_lanes,top,base,detailed placement,-531.4,-175453,7.0,-,-,-,runs/top_placement_base.rst
+tile_placement_final,tile,final,detailed placement,0.0,0.0,11.8,-,-,4531,runs/tile_placement_final.rst
