@@ -290,9 +290,9 @@ Besides the twelve runs, every test passed with seeds 3 to 5 and the random test
 when the model was altered (two ALU operations per word instead of one, or bit 63 of a key left out of
 its bucket).
 
-A trial of the sign-off command's mutant check on the base RTL caught 26 of 30 mutants drawn over
-all modules (the bar is 26) and 18 of 20 in control logic (the bar is 14). No run shows a
-difference at the ports for these survivors:
+The sign-off command's mutant check, as CI runs it on the base RTL, caught 27 of 30 mutants drawn
+over all modules (the bar is 26) and 17 of 20 in control logic (the bar is 14). No run shows a
+difference at the ports for these survivors, and each still needs a better test:
 
 .. list-table::
    :header-rows: 1
@@ -304,10 +304,11 @@ difference at the ports for these survivors:
      - The youngest-link and mixed-pass tests pass with it
    * - Dispatch: a fresh packet's meta word chosen as for another kind of slot
      -
-   * - Tile 3: a store with base ``len`` addressed from L3
-     - Such a store writes nothing, so its address is not seen
    * - In-flight table: the done flag not cleared when an entry is taken
      -
+   * - In-flight table: age ranks never lowered when an older entry frees (control)
+     - The top unit testbench checks every rank; this bench never has two refused contexts whose
+       order the stale ranks would swap
    * - In-flight table: the next-address field of the wrong entry set when an entry is taken (control)
      - Not seen with a program that never sets the next address either
    * - Register port: first stage of the request synchronizer without a reset (control)
