@@ -49,24 +49,24 @@ Memories
      - Orientation
      - Pins face
    * - Microcode, ``fakeram7_64x256``
-     - 4.696 to 37.946
+     - 5.368 to 38.618
      - 102.240 to 149.040
      - MY
      - east, to the tile's centre
    * - Key ways 0 to 3, ``fakeregfile_128x64``
-     - 59.298 to 67.658
+     - 59.970 to 68.330
      - 115.440, 77.808, 40.224 and 2.592 upwards, 33.6 each
      - MY
      - east, into the spine
    * - Value ways 0 to 3, ``fakeregfile_128x64``
-     - 89.230 to 97.590
+     - 88.558 to 96.918
      - as the key ways
      - R0
      - west, into the spine
 
 The memories are found by their master's name and sorted by instance name, so way 0 is at the
 north end. Both columns and the microcode memory are flush with the north edge of the core. The
-gaps between the microcode memory and the key column (21.4 um) and between the columns (21.6 um,
+gaps between the microcode memory and the key column (21.4 um) and between the columns (20.2 um,
 the spine) are at least 20 um, so that the rows between the 3 um halos are 14 um wide and still
 get taps.
 
@@ -120,16 +120,18 @@ Power grid
    * - M1, M2
      - 0.018 um rails along the rows
    * - M5
-     - 0.12 um, VSS and VDD 0.072 um apart, every 2.7 um, upright
+     - 0.12 um, VSS and VDD 0.072 um apart, every 1.35 um, upright
    * - M6
      - 0.16 um, 0.096 um apart, every 5.4 um; these are the tile's supply pins
    * - M4 to M5
      - vias onto the memories' M4 supply bars, wherever an M5 strap crosses them
 
-M5 runs at 2.7 um rather than the platform's 5.4 um because the M2 rails carry the cells' current
-to the nearest strap, and with 5.4 um the drop reached 1.8% on VDD in an estimate with the
-specification's memory powers (3 and 4 mW), against the tile's 1%. With 2.7 um the same estimate
-gave 0.90%. The M6 straps are narrower than the platform's (0.16 against 0.288 um) to leave M6,
+M5 runs at 1.35 um rather than the platform's 5.4 um because the M2 rails carry the cells' current
+to the nearest strap, and the worst drop sits in rows of large buffers in the spine. In an estimate
+of the placed tile at the slow corner, with the specification's memory powers (3 and 4 mW) and
+sources along the M6 pins, the worst VDD drop was 1.39% with a 2.7 um pitch and 0.92% (VSS 0.69%)
+with 1.35 um, against the tile's 1%. The straps take about a quarter of the M5 tracks, which
+the upright routing can spare (M5 stayed at 32% use in the routing trial). The M6 straps are narrower than the platform's (0.16 against 0.288 um) to leave M6,
 the only layer that crosses the memories, more tracks; every M6 strap is a pin, so their width does
 not enter the tile's own drop.
 
@@ -146,5 +148,6 @@ to ``scan_out[k]``, so that it starts and ends near the south pins (922 or 923 f
 
 The placer aims at a density of 0.42. At 0.55 the registers gathered in the middle of the tile's
 height, and the context crossed the value column there: global routing left about 800 tracks of
-overflow on M6. At 0.42 it left 133 and 62 in two trials, and the trials routed without violations.
+overflow on M6. At 0.42 it left 62 to 133 in four trials, and those after the pin edge fix routed without
+violations.
 Signals route on M2 to M6, and the clock from M4 up.

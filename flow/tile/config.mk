@@ -41,7 +41,7 @@ export MACRO_ROWS_HALO_Y = 1
 export PDN_TCL = $(TILE_DIR)/pdn.tcl
 # upright M5 straps of the grid: width, spacing, pitch and offset from the core's west edge, in um; the
 # memory placement keeps the memories' pin edges midway between them
-export TILE_M5_STRAPS = 0.12 0.072 2.7 0.300
+export TILE_M5_STRAPS = 0.12 0.072 1.35 0.300
 export POST_PDN_TCL = $(TILE_DIR)/pins.tcl
 export POST_FLOORPLAN_TCL = $(TILE_DIR)/scan_swap.tcl
 

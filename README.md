@@ -23,7 +23,7 @@ named in the table (records in `runs/`) on the RTL of the commit that last chang
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.840 ns | tile placed: worst setup slack +4.1 ps, hold +7.2 ps (ideal clocks) | `tile_placement_base` |
+| Core clock at SS, 0.63 V, 100 C | 0.840 ns | tile placed: worst setup slack +54.3 ps, hold +12.1 ps (ideal clocks) | `tile_placement_base` |
 | | | top placed: WNS -531 ps, TNS -175 ns before any repair (open) | `top_placement_base` |
 | Workload rate | at least 595 Mpps | 595.4 Mpps (`FIGURE mpps`, RTL) | sign-off bench check |
 | Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
@@ -34,7 +34,7 @@ named in the table (records in `runs/`) on the RTL of the commit that last chang
 | Top outline | near 1.6:1 | 533.5 x 333.5 um (1.60:1) | `top_placement_base` |
 | Keep-out | 40 x 40 um at (W/3, H/2), 10 um from the tiles | at (177.8, 166.7) um, 10.08 um clear | floorplan check |
 | Channels between tiles | at most 12 um | 11.48 and 11.55 um | floorplan check |
-| SLVT share | at most 35% of cells | tile 5.5% | `tile_placement_base` |
+| SLVT share | at most 35% of cells | tile 6.0% | `tile_placement_base` |
 | Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | sign-off coverage check |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off mutants check |
 | Routing, DRC, LVS, IR drop, timing sign-off | clean | not run | |
