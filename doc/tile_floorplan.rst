@@ -32,7 +32,8 @@ revision, as the specification asks, from the placed tile (``ALU_OPS`` = 1):
 (4 x 33.6 um) with three 4 um gaps, 146.4 um, so the core is 147.96 um high (548 rows) and
 127.44 um wide (2,360 sites), 18,856 um2, which gives 44.1%. With a margin of 1.08 um on every
 side (4 rows, 20 sites) the die is 129.600 x 150.120 um. The ``final`` revision adds about 8% of
-tile logic, some 350 um2, which brings it to about 46% in the same outline.
+tile logic, some 350 um2, which would bring it to about 46% in the same outline; the placed final
+revision measured 44.8%.
 
 The outline, pins and memory sites are shared by both revisions. They follow the tile's RTL at the
 time of writing and are fixed at RTL freeze; the top takes them from the tile's LEF.

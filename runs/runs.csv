@@ -4,7 +4,7 @@ tile_placement_base,tile,base,detailed placement,0.0,0.0,12.1,0.099 (global plac
 top_placement_base_tileviews,top,base,detailed placement,-701.3,-289710,12.8,-,-,-,runs/top_placement_base.rst
 top_placement_base_registered_vout,top,base,detailed placement,-406.6,-189872,4.0,-,-,-,runs/top_placement_base.rst
 top_placement_base_lanes,top,base,detailed placement,-531.4,-175453,7.0,-,-,-,runs/top_placement_base.rst
-tile_placement_final,tile,final,detailed placement,0.0,0.0,11.8,-,-,4531,runs/tile_placement_final.rst
+tile_placement_final,tile,final,detailed placement,0.0,0.0,11.6,0.099 (global placement),-,4529,runs/tile_placement_final.rst
 tile_routing_trial_a,tile,base,detailed route (trial),-,-,-,857 (global route tracks),1352,-,runs/tile_floorplan_routing.rst
 tile_routing_trial_b,tile,base,detailed route (trial),-,-,-,195 (global route tracks),1239,-,runs/tile_floorplan_routing.rst
 tile_routing_trial_c,tile,base,detailed route (trial),-,-,-,1118 (global route tracks),0,-,runs/tile_floorplan_routing.rst

@@ -30,7 +30,7 @@ named in the table (records in `runs/`) on the RTL of the commit that last chang
 | Tile size | 24,000 cells (estimate) | 22,990 cells, 7,382 flops synthesized (`ALU_OPS` = 1) | `tile_first_synthesis` |
 | Top size, own cells | 16,000 cells (estimate) | 52,512 cells, 21,223 flops synthesized | `top_placement_base` |
 | Tile utilization at base | about 44% | 44.1% in 129.6 x 150.1 um | `tile_placement_base` |
-| Tile utilization at final | 47% | 44.9% in the same outline; setup +54 ps, hold +11.8 ps | `tile_placement_final` |
+| Tile utilization at final | 47% | 44.8% in the same outline; setup +11.8 ps, hold +11.6 ps | `tile_placement_final` |
 | Top outline | near 1.6:1 | 533.5 x 333.5 um (1.60:1) | `top_placement_base` |
 | Keep-out | 40 x 40 um at (W/3, H/2), 10 um from the tiles | at (177.8, 166.7) um, 10.08 um clear | floorplan check |
 | Channels between tiles | at most 12 um | 11.48 and 11.55 um | floorplan check |
