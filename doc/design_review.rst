@@ -38,7 +38,8 @@ are the run records.
      - medium
      - Key compare and way select finish in stage 5 on the raw read data. Stage 6 holds only the
        forwarding select and the atomic operation.
-     - placed timing of the final tile (open until the final revision is placed)
+     - placed timing of the final tile (tile final placement record: the loop is not the worst
+       path; clock tree and routing still to come)
    * - 4
      - Two packets of a read-only flow. The older one finds no credit and goes around again, and the
        younger one leaves first.
