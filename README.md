@@ -46,7 +46,7 @@ Open items are listed in `signoff/pending`.
 The test command is `make ci` (also what `.ci/run` calls). It runs the unit testbenches, the
 sign-off command's `lock`, `design`, `bench` and `mutants` checks on the top and the tile, the
 tile's flow through global placement with the equivalence proof, the early sign-off runs of both
-levels, and the floorplan check with its failing test case. It takes about 30 minutes on 15 cores.
+levels, and the floorplan check with its failing test case. It takes about 35 minutes on 15 cores.
 
 | Target | What it does |
 | --- | --- |
