@@ -138,12 +138,16 @@ Findings are those of the design review table.
      - 1, 4, R2-2, R2-3
      - Program passes and verdict order
    * - ``backpressure``
-     - 80 two-pass descriptors with ``vout_ready`` low, then 80 register reads, each of which
-       displaces a circulating context into the queue, then release: all verdicts exact and
-       ``STATUS`` quiet. 500 one-pass packets with ``vout_ready`` high one cycle in five: each must
-       leave within 44 + (48 + 6 + 4) x 40 = 2,364 cycles, that is one loop for each packet that can
-       be ahead of it. Two-pass packets under ``PASS_LIMIT`` 4 circulating idle for 400 cycles keep
-       their own verdicts.
+     - 80 two-pass descriptors with ``vout_ready`` low, then 80 reads of core registers while every
+       slot of the loop is taken, then release: all verdicts exact and ``STATUS`` quiet. 500 one-pass
+       packets with ``vout_ready`` high one cycle in five: each must leave within 44 + (48 + 6 + 4) x
+       40 = 2,364 cycles, that is one loop for each packet that can be ahead of it. Two-pass packets
+       under ``PASS_LIMIT`` 4 circulating idle for 400 cycles keep their own verdicts. Oldest first:
+       40 two-pass packets of different flows wait with ``vout_ready`` low, then ``vout_ready`` is
+       high one cycle in 120, so verdict space frees one slot at a time and the verdicts must leave
+       in arrival order. The 26th packet comes four cycles after the 25 before it and the last 14
+       come later, so these fill the ring slots in that gap and meet the reservation before the
+       older packet does.
      - 7, 9, R2-4, R2-5
      - Program passes and verdict order
    * - ``abort``
@@ -232,97 +236,143 @@ are the simulator's processor seconds of each run in that check, on a shared mac
      - Notes
    * - ``workload``
      - pass
-     - 0.9
+     - 1.3
      - ``FIGURE mpps 595.4``: 4,000 verdicts in 7,995 cycles
    * - ``maps``
      - pass
-     - 6.3
+     - 6.5
      - loop of 33 cycles, one pass in 40 cycles
    * - ``order``
      - pass
-     - 1.4
+     - 2.1
      - one flow of one-pass packets at 1,190 Mpps
    * - ``backpressure``
      - pass
-     - 0.4
-     - ``STATUS`` reads 33 in flight with the table as full as it gets
+     - 1.0
+     - ``STATUS`` reads 33 in flight with every slot of the loop taken
    * - ``abort``
      - pass
-     - 0.8
+     - 1.9
      -
    * - ``checksum``
      - pass
-     - 1.0
+     - 1.2
      -
    * - ``csr``
      - pass
-     - 2.6
+     - 3.0
      -
    * - ``reset_core``
      - pass
-     - 1.3
+     - 1.8
      -
    * - ``reset_csr``
      - pass
-     - 1.4
+     - 1.8
      -
    * - ``reset_min``
      - pass
-     - 1.7
+     - 2.0
      -
    * - ``random``, seed 1
      - pass
-     - 2.0
+     - 2.7
      -
    * - ``random``, seed 2
      - pass
-     - 2.0
+     - 2.8
      -
 
-The sign-off command counts 21.8 s for the twelve runs. Two passes for each packet allow one
-descriptor every two cycles at most, 595.0 Mpps at 1.19 GHz, and the design reaches it. The figure
-counts the cycles between two verdicts, and a few cycles of jitter at either end move it by about
-0.1, which is why it can read a little above 595.0. With seeds 2 to 7 it reads 595.4 or 595.5.
+The sign-off command counts 28.1 s for the twelve runs, measured while the machine carried a load
+of about 10. The oldest-first test adds 5,200 cycles to ``backpressure``, about 0.35 s. Two passes
+for each packet allow one descriptor every two cycles at most, 595.0 Mpps at 1.19 GHz, and the
+design reaches it. The figure counts the cycles between two verdicts, and a few cycles of jitter at
+either end move it by about 0.1, which is why it can read a little above 595.0. With seeds 2 to 7 it
+reads 595.4 or 595.5.
 
 Besides the twelve runs, every test passed with seeds 3 to 5 and the random test with seeds 10 to
 39. The final revision, built from the base RTL with its patch, passes every test too (``ID`` reads
 0x50504501, atomics included, and the random test with seeds 1 to 12). The checks were seen to fail
 when the model was altered (two ALU operations per word instead of one, or bit 63 of a key left out of
 its bucket).
+The ``backpressure`` run with the oldest-first test passes with seeds 1 to 20, and on the final
+revision.
 
-The sign-off command's mutant check, as CI runs it on the base RTL, caught 27 of 30 mutants drawn
-over all modules (the bar is 26) and 17 of 20 in control logic (the bar is 14). No run shows a
-difference at the ports for these survivors, and each still needs a better test:
+Mutants
+~~~~~~~
+
+The sign-off command's mutant check draws 30 mutants over all modules and 20 in control logic in a
+netlist that it elaborates from the base RTL, and runs the twelve runs on each. The RTL's own
+assertions are not in that netlist, so only the bench's checks count. Before the oldest-first test it caught 27
+of 30 (90%, the bar is 85%) and 17 of 20 in control logic (85%, the bar is 70%). With it the same
+draw gives 27 of 30 (90%) and 18 of 20 (90%).
+
+Each survivor was applied by hand to a copy of the RTL and run with the bench, with the assertions
+switched off as in the netlist, and survived all twelve runs. The netlist keeps one copy of the
+in-flight table's logic for each entry, so four of them act on a single entry.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 8 42 50
 
    * - Mutant
-     - Note
-   * - In-flight table: the tail bit is left alone when a new packet links to an older one of its flow
-     - The youngest-link and mixed-pass tests pass with it
-   * - Dispatch: a fresh packet's meta word chosen as for another kind of slot
-     -
-   * - In-flight table: the done flag not cleared when an entry is taken
-     -
-   * - In-flight table: age ranks never lowered when an older entry frees (control)
-     - The top unit testbench checks every rank; this bench never has two refused contexts whose
-       order the stale ranks would swap
-   * - In-flight table: the next-address field of the wrong entry set when an entry is taken (control)
-     - Not seen with a program that never sets the next address either
-   * - Register port: first stage of the request synchronizer without a reset (control)
-     - The running clock flushes it within two cycles
+     - Change
+     - Result
+   * - 6
+     - In-flight table: the tail bit of entry 37 stays set when a new packet links to it
+     - Equivalent, entry 37 is never used (below)
+   * - 16
+     - Dispatch: a recirculated packet's meta word takes bits 21:16 (tile select and bits 1:0 of the
+       command operation) from the grant register instead of 0
+     - Equivalent. The grant register's tile select is 0 for every slot that is not a register-port
+       command, and the tiles read the operation only in map and microcode command slots. The
+       recirculation queue does not keep the meta word
+   * - 31
+     - In-flight table: the exit's write-back never sets the done flag of entry 39
+     - Equivalent, entry 39 is never used
+   * - 91 (control)
+     - In-flight table: the age rank of entry 25 is never lowered when an older entry frees
+     - Killed by the oldest-first test in ``backpressure``. The 26th packet takes entry 25 and keeps
+       a rank of 25, so it cannot take the reservation from one of the younger packets, and that one
+       leaves first. ``tb/run.sh`` also stops it, on the in-flight table's assertion that the
+       released rank equals the entry's
+   * - 104 (control)
+     - In-flight table: entry 39 takes its next address from the exit's write-back instead of
+       ``START_ADDR`` when it is allocated
+     - Equivalent, entry 39 is never used
+   * - 106 (control)
+     - Register port: the first stage of the request synchronizer in the ``clk`` domain has no reset
+     - Remains. The flop goes on sampling the request during a core reset, so a request pending
+       through the reset reaches the core one ``clk`` edge after the release instead of two. The
+       access is the same and still follows the reset. Only its acknowledgement can come one
+       ``csr_clk`` cycle earlier, and a map command's slot one ``clk`` cycle earlier. The
+       specification bounds the acknowledgement from above only and lets a map command fall anywhere
+       in slot order, so no check written from it can tell the two apart
+   * - 29
+     - Tile 3: bit 1 of the store base read as 0 where the base is compared with L3
+     - Proved equivalent by the check itself, because base ``len`` stores nothing
+
+Entries 35 to 47 of the in-flight table are never allocated. A new packet, fresh or held, is granted
+only in a cycle in which the recirculation queue's candidate register is empty, and it takes the
+lowest free entry. In such a cycle every packet in flight sits in one of the 32 registers from the
+grant register to the exit register, or in the queue. The candidate register can be empty while the
+queue holds contexts only just after the queue's memory ran empty, and the queue then holds two at
+most, one in its memory and one in its prefetch register. So at most 34 entries are taken at a grant,
+the new packet gets entry 34 at the highest, and no more than 35 packets are ever in flight. A copy of
+the RTL that recorded the highest entry allocated gave 34 in the ``csr`` run, 33 in ``random`` with
+seed 2 and 32 or less in the others, and 30 map commands with ``vout_ready`` held low and 100 descriptors waiting held the count
+at 35. No test can reach the logic of entries 35 to 47, so mutants 6, 31 and 104 change nothing at
+the ports.
 
 Limits
 ------
 
 These cases are not checked, or checked less than the rest:
 
-* With ``vout_ready`` low the in-flight count stops at the loop length (``STATUS`` reads 33), because
-  circulating contexts take every slot before a fresh descriptor can. The table never holds 48, so the
-  backpressure test deepens the recirculation queue with register accesses instead, and checks only
-  that every verdict is exact afterwards.
+* The in-flight table never holds more than 35 packets (see Mutants above), so a full table of 48 and
+  a recirculation queue holding more than a few contexts are not reached. The backpressure test fills
+  the loop with ``vout_ready`` low (``STATUS`` reads 33) and checks only that every verdict is exact
+  afterwards.
 * The final revision was run from a copy of the RTL with its patch applied, outside the sign-off
   command. There the random runs use the atomics and the maps run adds fetch-adds on one entry.
 * Gate-level runs were not made here. They are the sign-off command's, from the synthesized and the

@@ -790,6 +790,37 @@
 
     // ---------------------------------------------------------------- backpressure
 
+    // Verdict space freed one slot at a time, far apart, goes to the oldest refused packet, so the verdicts
+    // leave in age order. The 26th packet comes four cycles after the 25 before it, and younger packets
+    // granted later fill the ring slots in that gap, so the reservation reaches one of them before the
+    // older packet and must move to it.
+    task backpressure_oldest_first();
+      int first = accepted_list.size();
+      longint start = cycle + 10;
+      set_start(PROGRAM_TWO_PASS);
+      ready_mode = READY_LOW;
+      for (int i = 0; i < 26; i++) begin
+        tb_packet packet = random_packet(16'h5C00 + 16'(i), 1);
+        packet.offer_cycle = start + i + (i == 25 ? 4 : 0);
+        offer(packet);
+      end
+      wait_offered();
+      wait_cycles(150);
+      for (int i = 0; i < 14; i++) offer(random_packet(16'h5C40 + 16'(i), 1));
+      wait_offered();
+      wait_cycles(150);
+
+      ready_mode = READY_ONE_IN;
+      ready_param = 120;
+      wait_drained(8000, "with verdict space freed one slot at a time");
+      ready_mode = READY_HIGH;
+      for (int i = first + 1; i < accepted_list.size(); i++) begin
+        if (accepted_list[i].verdict_cycle < accepted_list[i - 1].verdict_cycle)
+          fail($sformatf("%s left before the older %s with one verdict slot free at a time", accepted_list[i].describe(),
+                         accepted_list[i - 1].describe()));
+      end
+    endtask
+
     task test_backpressure();
       bit [31:0] status;
       longint worst = 0;
@@ -806,7 +837,7 @@
       for (int i = 0; i < 80; i++) offer(random_packet(16'(16'h5000 + i), 1));
       wait_cycles(600);
 
-      // every register access displaces a circulating context into the queue
+      // core registers read while every slot of the loop is taken
       repeat (40) begin
         reg_check_live(REG_STATUS);
         reg_check_live(REG_PASS_LIMIT);
@@ -844,6 +875,8 @@
       ready_mode = READY_HIGH;
       wait_drained(5000, "after idle passes under pass limit 4");
       set_pass_limit(8);
+
+      backpressure_oldest_first();
       check_counters("after the back-pressure tests");
     endtask
 
