@@ -40,17 +40,26 @@ TILE_SCRIPTS := $(wildcard flow/tile/*.tcl)
 
 SOURCE_KEY := $(call key,$(RTL_LIST) $(RTL_SOURCES) $(if $(filter final,$(REV)),$(ECO_PATCHES)),$(REV))
 SYNTH_KEY := $(call key,$(TILE_SDC) tools/synth.tcl tools/flow.mk,$(SOURCE_KEY) $(SYNTHESIS_VERSION))
-FLOORPLAN_KEY := $(call key,$(TILE_CONFIG) $(TILE_SCRIPTS),$(SYNTH_KEY) $(LAYOUT_VERSION))
-GPLACE_KEY := $(call key,,$(FLOORPLAN_KEY))
-PLACE_KEY := $(call key,,$(GPLACE_KEY))
+TILE_FLOW_SDC := constraints/ppe_tile_flow.sdc
+export TILE_FLOW_SDC := $(abspath $(TILE_FLOW_SDC))
+TILE_FLOORPLAN_SCRIPTS := $(foreach hook,libraries macros pdn pins scan_swap connect write_netlist,flow/tile/$(hook).tcl)
+FLOORPLAN_KEY := $(call key,$(TILE_CONFIG) $(TILE_FLOW_SDC) $(TILE_FLOORPLAN_SCRIPTS),$(SYNTH_KEY) $(LAYOUT_VERSION))
+GPLACE_KEY := $(call key,flow/tile/scan_stitch.tcl,$(FLOORPLAN_KEY))
+PLACE_KEY := $(call key,flow/tile/report.tcl,$(GPLACE_KEY))
+CTS_KEY := $(call key,flow/tile/cts_pre.tcl flow/tile/cts_post.tcl flow/common/memory_clocks.tcl,$(PLACE_KEY))
+ROUTE_KEY := $(call key,,$(CTS_KEY))
+FINAL_KEY := $(call key,,$(ROUTE_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh,$(PLACE_KEY) $(EQUIVALENCE_VERSION))
 
-.PHONY: synth-tile floorplan-tile gplace-tile place-tile check-tile equiv-tile picture-tile ci-tile clean-tile
+.PHONY: synth-tile floorplan-tile gplace-tile place-tile cts-tile route-tile final-tile check-tile equiv-tile picture-tile ci-tile clean-tile
 
 synth-tile: $(TILE_STAMPS)/synth.$(SYNTH_KEY)
 floorplan-tile: $(TILE_STAMPS)/floorplan.$(FLOORPLAN_KEY)
 gplace-tile: $(TILE_STAMPS)/gplace.$(GPLACE_KEY)
 place-tile: $(TILE_STAMPS)/place.$(PLACE_KEY)
+cts-tile: $(TILE_STAMPS)/cts.$(CTS_KEY)
+route-tile: $(TILE_STAMPS)/route.$(ROUTE_KEY)
+final-tile: $(TILE_STAMPS)/final.$(FINAL_KEY)
 equiv-tile: $(TILE_STAMPS)/equiv.$(EQUIV_KEY)
 picture-tile: $(TILE_BUILD)/placed.png
 
@@ -95,6 +104,27 @@ $(TILE_STAMPS)/place.$(PLACE_KEY): | $(TILE_STAMPS)/gplace.$(GPLACE_KEY)
 	REPORT_ODB=$(TILE_RESULTS)/3_place.odb REPORT_SDC=$(TILE_SDC) REPORT_FILE=$(TILE_BUILD)/placed.rpt \
 	  $(call layout_script,flow/tile/report.tcl,$(TILE_BUILD)/placed.rpt.log)
 	head -16 $(TILE_BUILD)/placed.rpt
+	touch $@
+
+# clock tree, with the memories hung on the register tree and repair against the built tree
+$(TILE_STAMPS)/cts.$(CTS_KEY): | $(TILE_STAMPS)/place.$(PLACE_KEY)
+	rm -f $(TILE_STAMPS)/cts.* $(TILE_STAMPS)/route.* $(TILE_STAMPS)/final.*
+	$(call layout_steps,$(TILE_CONFIG),$(TILE_LAYOUT),$(TILE_BUILD)/synth/synth.v,TILE_REV=$(REV) do-4_1_cts do-4_cts,$(TILE_LAYOUT)/cts.log)
+	$(call save_stage,4_cts)
+	touch $@
+
+# global route with repair and antenna repair, detailed route, fill cells
+$(TILE_STAMPS)/route.$(ROUTE_KEY): | $(TILE_STAMPS)/cts.$(CTS_KEY)
+	rm -f $(TILE_STAMPS)/route.* $(TILE_STAMPS)/final.*
+	$(call layout_steps,$(TILE_CONFIG),$(TILE_LAYOUT),$(TILE_BUILD)/synth/synth.v,TILE_REV=$(REV) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(TILE_LAYOUT)/route.log)
+	$(call save_stage,5_route)
+	touch $@
+
+# final database, netlist, parasitics and GDS
+$(TILE_STAMPS)/final.$(FINAL_KEY): | $(TILE_STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(TILE_STAMPS)/final.*
+	$(call layout_steps,$(TILE_CONFIG),$(TILE_LAYOUT),$(TILE_BUILD)/synth/synth.v,TILE_REV=$(REV) do-finish do-gds,$(TILE_LAYOUT)/final.log)
+	test -s $(TILE_RESULTS)/6_final.gds
 	touch $@
 
 # save_stage STAGE: its DEF, its netlist and a copy of that without scan outputs, beside its database

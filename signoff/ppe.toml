@@ -11,6 +11,13 @@ synth = "build/top-$rev/synth/ppe.v"
 def = "build/top-$rev/final/ppe.def"
 gds = "build/top-$rev/final/ppe.gds"
 
+# scan chains stitched by location after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains by location"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppe_func.sdc"]

@@ -11,6 +11,13 @@ synth = "build/tile-$rev/synth/synth.v"
 def = "build/tile-$rev/layout/results/6_final.def"
 gds = "build/tile-$rev/layout/results/6_final.gds"
 
+# scan chains stitched by location after the first global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains by location"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppe_tile_func.sdc"]

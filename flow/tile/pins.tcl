@@ -8,8 +8,17 @@ set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
 
-# Offset and pitch of the pin layers' tracks, as the platform makes them.
-set tracks {M4 {0.012 0.048} M5 {0.012 0.048} M6 {0.016 0.064}}
+# offset and pitch of the pin layers' tracks
+set tracks {}
+foreach {layer_name direction} {M4 horizontal M5 vertical M6 horizontal} {
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+  if {$direction eq "horizontal"} {
+    lassign [$grid getGridPatternY 0] origin count step
+  } else {
+    lassign [$grid getGridPatternX 0] origin count step
+  }
+  dict set tracks $layer_name [list [expr {($origin % $step) / double($dbu)}] [expr {$step / double($dbu)}]]
+}
 
 # the bands of supply straps that a pin must miss
 

@@ -111,7 +111,7 @@ while {[llength $loads] > 8} {
   set next {}
   set index 0
   foreach group [split_by_place $loads $fanout] {
-    set net [odb::dbNet_create $block scan_en_tree_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_net_${level}_$index]
     set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$index]
     set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
     set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]

@@ -15,6 +15,11 @@ export ADDITIONAL_LEFS = $(abspath $(TOP_TILE_LEF)) $(PLATFORM_DIR)/lef/fakeregf
 export ADDITIONAL_LIBS = $(abspath $(TOP_TILE_LIB)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# repair at the slow and fast corners, with the tile's view of each
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB_FAST)) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+
 # Cells kept out of repair, in place of the platform's list: flops and clock gates stay LVT, and
 # the flop swap has a scan twin only for DFFHQN.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
@@ -23,9 +28,11 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR*
 # netlist and constraints
 # TOP_FLOW_SDC is the functional SDC with scan_en left free.
 export SYNTH_NETLIST_FILES = $(abspath $(TOP_NETLIST))
+export FUNC_SDC_FILE = $(TOP_REPO)/constraints/ppe_func.sdc
 export SDC_FILE = $(abspath $(TOP_FLOW_SDC))
 
 # floorplan
+override export MAKE_TRACKS = $(TOP_FLOW_DIR)/../common/tracks.tcl
 export DIE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl die $(TOP_TILE_LEF))
 export CORE_AREA := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl core $(TOP_TILE_LEF))
 export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
@@ -51,3 +58,14 @@ export SKIP_REPORT_METRICS = 1
 
 # reports
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+
+# clock tree: the H-tree and the register tap by script, the tree builder below the tap and on the
+# register port's clock (clock_tree.tcl sets its arguments)
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 6
+
+# routing
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

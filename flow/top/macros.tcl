@@ -40,10 +40,20 @@ proc top_flipped_on_track {value extent tracks} {
 }
 
 # Tiles in the U fold. Their names carry the tile number, so name order is pipeline order.
-# place_macro puts the R0 tiles' pins on track. In R180 the M4 and M6 track patterns cannot both
-# meet the tile's pins, because the offsets of the two layers do not mirror alike, so the south
-# row is put on the M5 tracks (clock and scan pins) and the M6 tracks, and its M4 pins lie 8 nm
-# off the top's M4 tracks.
+# place_macro puts the R0 tiles' pins on track. The south row in R180 goes on the M5 tracks (clock
+# and scan pins) and on a common multiple of the M4 and M6 track pitches, which start at the same
+# offset (common/tracks.tcl), so that the context pins of both layers land on track.
+lassign [top_tracks M4] m4_origin m4_step
+lassign [top_tracks M6] m6_origin m6_step
+if {$m4_origin % $m4_step != $m6_origin % $m6_step} {
+  error "M4 and M6 tracks start at different offsets, so a turned tile cannot have both on track"
+}
+set common $m4_step
+set other $m6_step
+while {$other} {
+  lassign [list $other [expr {$common % $other}]] common other
+}
+set context_tracks [list [expr {$m4_origin % $m4_step}] [expr {$m4_step * $m6_step / $common}]]
 set tiles [top_instances_of ppe_tile]
 if {[llength $tiles] != 4} {
   error "expected four ppe_tile instances, found [llength $tiles]"
@@ -54,7 +64,7 @@ foreach inst $tiles site [dict get $outline tiles] {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
   } else {
     set x [top_flipped_on_track [expr {round($x * $um)}] [$tile_master getWidth] [top_tracks M5]]
-    set y [top_flipped_on_track [expr {round($y * $um)}] [$tile_master getHeight] [top_tracks M6]]
+    set y [top_flipped_on_track [expr {round($y * $um)}] [$tile_master getHeight] $context_tracks]
     place_macro -macro_name [$inst getName] -location [list [expr {$x / double($um)}] [expr {$y / double($um)}]] \
       -orientation R180 -exact
   }

@@ -4,10 +4,12 @@
 TOP_REV = $(if $(REV),$(REV),base)
 TOP_DIR ?= build/top-$(TOP_REV)
 TOP_TILE_DIR ?= $(if $(TILE_BUILD),$(TILE_BUILD),build/tile-base)
-TOP_TILE_STAGE ?= 3_place
+TOP_TILE_STAGE ?= 6_final
 TOP_TILE_DB ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).odb
 TOP_TILE_DEF ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).def
 TOP_TILE_SDC ?= constraints/ppe_tile_func.sdc
+TOP_TILE_GDS = $(TOP_TILE_DIR)/layout/results/6_final.gds
+TOP_TILE_SPEF = $(if $(filter 6_final,$(TOP_TILE_STAGE)),$(TOP_TILE_DIR)/layout/results/6_final.spef)
 TOP_FILE_LIST ?= rtl/ppe.f
 TOP_CORNERS = ss tt ff
 
@@ -16,7 +18,7 @@ include tools/top_flow.mk
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
 TOP_FLOW_FILES = flow/top/config.mk $(foreach hook,outline pins macros keepout pdn scan_swap scan_stitch layer_rc write_def,flow/top/$(hook).tcl)
-TOP_SDC = constraints/ppe_func.sdc constraints/ppe_shift.sdc
+TOP_SDC = constraints/ppe_func.sdc constraints/ppe_shift.sdc constraints/ppe_flow.sdc
 
 # Stamps: each holds the hash of a stage's inputs and settings, and is rewritten only when that
 # changes, so a stage redoes on content and never on dates.
@@ -55,10 +57,10 @@ TOP_VIEW_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                 $(TOP_PLATFORM)/lef/fakeregfile_128x64.lef $(TOP_PLATFORM)/lef/fakeram7_64x256.lef
 top_corner_name = $(if $(filter ss,$(1)),SS,$(if $(filter tt,$(1)),TT,FF))
 
-$(eval $(call top_stamp,views,$(TOP_TILE_DB) $(TOP_TILE_SDC) flow/top/tile_views.tcl,$(TOP_PNR)))
+$(eval $(call top_stamp,views,$(TOP_TILE_DB) $(TOP_TILE_SPEF) $(TOP_TILE_SDC) flow/top/tile_views.tcl,$(TOP_PNR)))
 
 # Under the Makefile, the tile's own targets build the stage that the views are taken from.
-TOP_TILE_TARGET = $(if $(TILE_STAMPS),$(if $(filter 3_3_place_gp,$(TOP_TILE_STAGE)),gplace-tile,place-tile))
+TOP_TILE_TARGET = $(if $(TILE_STAMPS),$(if $(filter 3_3_place_gp,$(TOP_TILE_STAGE)),gplace-tile,$(if $(filter 3_place,$(TOP_TILE_STAGE)),place-tile,final-tile)))
 
 $(TOP_DIR)/stamps/views.sha1: | $(TOP_TILE_TARGET)
 
@@ -68,7 +70,7 @@ $(TOP_VIEWS)/ppe_tile_views.sdc: $(TOP_DIR)/stamps/views.sha1
 
 $(TOP_VIEWS)/ppe_tile_%.lib: $(TOP_VIEWS)/ppe_tile_views.sdc
 	@echo "tile view $* from $(TOP_TILE_DB)"
-	@VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TILE_DB=$(TOP_TILE_DB) TILE_SDC=$< \
+	@VIEW_CORNER=$* VIEW_DIR=$(TOP_VIEWS) TILE_DB=$(TOP_TILE_DB) TILE_SDC=$< TILE_SPEF=$(TOP_TILE_SPEF) \
 	VIEW_LIBS="$(call TOP_VT_LIBS,$(call top_corner_name,$*)) $(TOP_TILE_MACRO_LIBS)" \
 	VIEW_LEFS="$(TOP_VIEW_LEFS)" PLATFORM_DIR=$(TOP_PLATFORM) VIEW_LEF=$(if $(filter ss,$*),1,0) \
 	  $(TOP_PNR) flow/top/tile_views.tcl > $(TOP_VIEWS)/ppe_tile_$*.log 2>&1 \
@@ -88,20 +90,58 @@ TOP_PLACE_INPUTS = $(TOP_DIR)/synth/ppe.v $(TOP_VIEWS)/ppe_tile.lef $(TOP_VIEWS)
                    $(TOP_FLOW_FILES) $(TOP_SDC)
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_FLOW)))
 
-# The flow reads the functional SDC with scan_en left free, so that it repairs the shift paths' hold too.
-$(TOP_DIR)/place/ppe.odb: $(TOP_DIR)/stamps/place.sha1
-	rm -rf $(TOP_RUN)
+TOP_FLOW_CALL = $(TOP_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP_RUN)) \
+  TOP_NETLIST=$(TOP_DIR)/synth/ppe.v TOP_FLOW_SDC=$(CURDIR)/constraints/ppe_flow.sdc TOP_TILE_LEF=$(TOP_VIEWS)/ppe_tile.lef \
+  TOP_TILE_LIB=$(TOP_VIEWS)/ppe_tile_ss.lib TOP_TILE_LIB_FAST=$(TOP_VIEWS)/ppe_tile_ff.lib \
+  ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS))
+
+# save_top_stage STAGE,ODB,FOLDER: the stage's database and its DEF
+define save_top_stage
+mkdir -p $(TOP_DIR)/$(3)
+cp $(TOP_RESULTS)/$(2).odb $(TOP_DIR)/$(3)/ppe.odb
+DB=$(TOP_DIR)/$(3)/ppe.odb DEF=$(TOP_DIR)/$(3)/ppe.def $(TOP_PNR) flow/top/write_def.tcl > /dev/null
+endef
+
+$(TOP_DIR)/place/ppe.odb: $(TOP_DIR)/stamps/place.sha1 $(TOP_VIEWS)/ppe_tile_ff.lib
+	rm -rf $(TOP_RUN) $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/final
 	mkdir -p $(TOP_RUN)
-	grep -v '^\s*set_case_analysis 0 \[get_ports scan_en\]' constraints/ppe_func.sdc > $(TOP_RUN)/ppe_flow.sdc
-	$(TOP_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP_RUN)) \
-	  TOP_NETLIST=$(TOP_DIR)/synth/ppe.v TOP_FLOW_SDC=$(TOP_RUN)/ppe_flow.sdc TOP_TILE_LEF=$(TOP_VIEWS)/ppe_tile.lef \
-	  TOP_TILE_LIB=$(TOP_VIEWS)/ppe_tile_ss.lib place > $(TOP_DIR)/place.log 2>&1 \
-	  || { tail -30 $(TOP_DIR)/place.log; exit 1; }
-	mkdir -p $(TOP_DIR)/floorplan $(TOP_DIR)/place
-	cp $(TOP_RESULTS)/2_floorplan.odb $(TOP_DIR)/floorplan/ppe.odb
-	cp $(TOP_RESULTS)/3_place.odb $(TOP_DIR)/place/ppe.odb
-	DB=$(TOP_DIR)/floorplan/ppe.odb DEF=$(TOP_DIR)/floorplan/ppe.def $(TOP_PNR) flow/top/write_def.tcl > /dev/null
-	DB=$(TOP_DIR)/place/ppe.odb DEF=$(TOP_DIR)/place/ppe.def $(TOP_PNR) flow/top/write_def.tcl > /dev/null
+	$(TOP_FLOW_CALL) place > $(TOP_DIR)/place.log 2>&1 || { tail -30 $(TOP_DIR)/place.log; exit 1; }
+	$(call save_top_stage,2_floorplan,2_floorplan,floorplan)
+	$(call save_top_stage,3_place,3_place,place)
+
+# clock tree
+$(eval $(call top_stamp,cts,flow/top/clock_tree.tcl flow/top/clock_tree_post.tcl flow/common/memory_clocks.tcl $(TOP_DIR)/place/ppe.odb,$(TOP_FLOW)))
+
+$(TOP_DIR)/cts/ppe.odb: $(TOP_DIR)/stamps/cts.sha1 $(TOP_DIR)/place/ppe.odb
+	rm -rf $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/final
+	$(TOP_FLOW_CALL) do-4_1_cts do-4_cts > $(TOP_DIR)/cts.log 2>&1 || { tail -30 $(TOP_DIR)/cts.log; exit 1; }
+	$(call save_top_stage,4_cts,4_cts,cts)
+	grep -h 'H-tree' $(TOP_RUN)/logs/asap7/ppe/base/4_1_cts.log
+
+# global route with repair, detailed route, fill cells
+$(eval $(call top_stamp,route,$(TOP_DIR)/cts/ppe.odb,$(TOP_FLOW)))
+
+$(TOP_DIR)/route/ppe.odb: $(TOP_DIR)/stamps/route.sha1 $(TOP_DIR)/cts/ppe.odb
+	rm -rf $(TOP_DIR)/route $(TOP_DIR)/final
+	$(TOP_FLOW_CALL) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_DIR)/route.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/route.log; exit 1; }
+	$(call save_top_stage,5_route,5_route,route)
+
+# final database, netlist, parasitics and GDS
+$(eval $(call top_stamp,final,$(TOP_DIR)/route/ppe.odb $(TOP_TILE_GDS),$(TOP_FLOW)))
+
+$(TOP_DIR)/final/ppe.gds: $(TOP_DIR)/stamps/final.sha1 $(TOP_DIR)/route/ppe.odb
+	rm -rf $(TOP_DIR)/final
+	$(TOP_FLOW_CALL) do-finish do-gds > $(TOP_DIR)/final.log 2>&1 || { tail -30 $(TOP_DIR)/final.log; exit 1; }
+	mkdir -p $(TOP_DIR)/final
+	cp $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/6_final.v $(TOP_DIR)/final/
+	cd $(TOP_DIR)/final && mv 6_final.odb ppe.odb && mv 6_final.def ppe.def && mv 6_final.v ppe.v
+	cp $(TOP_RESULTS)/6_final.gds $@
+
+.PHONY: top-cts top-route top-final
+top-cts: $(TOP_DIR)/cts/ppe.odb
+top-route: $(TOP_DIR)/route/ppe.odb
+top-final: $(TOP_DIR)/final/ppe.gds
 
 $(TOP_DIR)/place/ppe.def: $(TOP_DIR)/place/ppe.odb
 
