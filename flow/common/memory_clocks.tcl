@@ -93,7 +93,7 @@ proc memory_clocks_attach {detached roots} {
       if {[$iterm isInputSignal]} { set leaf_input [$iterm getNet] }
     }
     set name [string map {. _ [ _ ] _ \\ {}} $inst_name]_clock
-    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] ${name}_buffer]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
     $buffer setSourceType TIMING
@@ -104,7 +104,7 @@ proc memory_clocks_attach {detached roots} {
       if {[$iterm isOutputSignal]} { $iterm connect $net }
     }
     foreach iterm $iterms { $iterm connect $net }
-    puts [format "memory clock %s on %s beside %s, %.1f um away" $inst_name $name [$leaf_driver getName] \
+    puts [format "memory clock %s on %s_buffer beside %s, %.1f um away" $inst_name $name [$leaf_driver getName] \
       [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
   }
 }
