@@ -170,5 +170,11 @@ clean-tile:
 ci:
 	bash scripts/ci.sh
 
+# sign-off of one revision: both levels to GDS, the sign-off command on each, and the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh $(REV)
+
 -include flow/top/top.mk
 -include model/murphi/model.mk
+-include checks/checks.mk
