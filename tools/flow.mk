@@ -40,3 +40,6 @@ define prove_equivalence
 sh tools/equivalence.sh $(1) $(2) $(3) $(4) $(5) > $(5).log 2>&1 || { tail -20 $(5).log; exit 1; }
 grep -h 'Verdict' $(5)/eqcheck.log
 endef
+
+# flat timing of the top with the tiles' netlists and parasitics (checks/physical.mk)
+PHYS_FLAT_TIMER := $(LAYPNR) -exit -no_init -threads 4
