@@ -9,6 +9,7 @@ $(error REV must be base or final)
 endif
 
 include tools/flow.mk
+include checks/physical.mk
 
 .DEFAULT_GOAL := place-tile
 

@@ -336,9 +336,13 @@ proc wire_shapes {wire} {
     while {[$paths getNextShape $item]} {
       set shape [$item cget -shape]
       if {[$shape isVia]} {
-        foreach box [$shape getViaBoxes] {
-          lappend shapes [[$box getTechLayer] getName] [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+        # The shape of a via gives its outline alone, so the outline stands for both metal layers.
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
         }
+        set box [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
+        lappend shapes [[$via getBottomLayer] getName] $box [[$via getTopLayer] getName] $box
       } else {
         lappend shapes [[$shape getTechLayer] getName] \
           [list [um [$shape xMin]] [um [$shape yMin]] [um [$shape xMax]] [um [$shape yMax]]]
@@ -568,8 +572,15 @@ if {$level eq "top"} {
   set utilization [expr {100.0 * $area / (($x2 - $x1) * ($y2 - $y1))}]
   set goal [dict get $targets utilization $rev]
   set band [dict get $targets utilization_band]
-  expect utilization [expr {abs($utilization - $goal) <= $band}] \
-    [format "%.1f%% of the core (cells, taps and memories), %s target %.0f +- %.0f" $utilization $rev $goal $band]
+  # The target holds at detailed placement. The clock tree and hold repair add cells later, so a
+  # routed layout's figure is recorded only.
+  if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+    puts [format "NOTE utilization: %.1f%% of the core after routing (cells, taps and memories); the %s target %.0f applies at placement" \
+      $utilization $rev $goal]
+  } else {
+    expect utilization [expr {abs($utilization - $goal) <= $band}] \
+      [format "%.1f%% of the core (cells, taps and memories), %s target %.0f +- %.0f" $utilization $rev $goal $band]
+  }
 
   # pins: context on the side edges clear of the channel end, clock, reset and scan at mid-south
   check_sides "context in" {in_*} left
