@@ -10,8 +10,10 @@ them on M2 and M4. The settings are in ``flow/tile/config.mk`` and the hooks bes
 Outline
 -------
 
-The outline is sized so that cells, taps and memories take 44% of the core in the ``base``
-revision, as the specification asks, from the placed tile (``ALU_OPS`` = 1):
+The outline was fixed at RTL freeze so that the ``final`` revision, the larger of the two, places at
+the specification's 47%. Utilization counts standard cells, taps and memories over the core, at
+detailed placement. The final revision, synthesized once on the base floorplan and placed, gave
+these areas (``ALU_OPS`` = 1):
 
 .. list-table::
    :header-rows: 1
@@ -20,23 +22,28 @@ revision, as the specification asks, from the placed tile (``ALU_OPS`` = 1):
      - Area (um2)
    * - Standard cells after detailed placement, scan flops, port buffers and the ``scan_en``
        tree included
-     - 4,388
+     - 4,540
    * - Taps and end caps
-     - 124
+     - 116
    * - Eight 128x64 register files and the 64x256 memory
      - 3,803
    * - Total
-     - 8,315
+     - 8,459
 
-8,315 / 0.44 = 18,900 um2 of core. The height is set by a column of four register files
-(4 x 33.6 um) with three 4 um gaps, 146.4 um, so the core is 147.96 um high (548 rows) and
-127.44 um wide (2,360 sites), 18,856 um2, which gives 44.1%. With a margin of 1.08 um on every
-side (4 rows, 20 sites) the die is 129.600 x 150.120 um. The ``final`` revision adds about 8% of
-tile logic, some 350 um2, which would bring it to about 46% in the same outline; the placed final
-revision measured 44.8%.
+8,459 / 0.47 = 18,000 um2 of core. The height is set by a column of four register files
+(4 x 33.6 um) with three 4 um gaps, 146.4 um, so the core is 147.96 um high (548 rows) and 121.554
+um wide (2,251 sites), 17,985 um2, which gives 47.0% at ``final``. With a margin of 1.08 um on every
+side (4 rows, 20 sites) the die is 123.714 x 150.120 um. The ``base`` revision places at 46.1% in
+the same outline, above the 44% that the plan expected, because the atomics add 5% of tile logic
+rather than the 8% that the plan assumed.
 
-The outline, pins and memory sites are shared by both revisions. They follow the tile's RTL at the
-time of writing and are fixed at RTL freeze; the top takes them from the tile's LEF.
+The first floorplan was 129.600 x 150.120 um, sized for 44% at ``base``; the final revision placed
+there at 44.9%. The 5.9 um came off the region east of the value column, where the output ranks
+sit; the memory sites are measured from the west edge and did not move. Both revisions route with
+no violations in the fixed outline (run record "Stage tile: first full pass").
+
+The outline, pins and memory sites are shared by both revisions and are frozen; the top takes them
+from the tile's LEF.
 
 Memories
 --------

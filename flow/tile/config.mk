@@ -37,9 +37,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
                                  DFFHQN*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDFL* ICG*DC*
 
-# outline, as derived in Stage tile floorplan: 129.600 x 150.120 um, core 1.08 um inside on every side
-export DIE_AREA = 0 0 129.600 150.120
-export CORE_AREA = 1.080 1.080 128.520 149.040
+# outline, as derived in Stage tile floorplan: 123.714 x 150.120 um, core 1.08 um inside on every side,
+# fixed at RTL freeze so that the final revision places at 47%
+export DIE_AREA = 0 0 123.714 150.120
+export CORE_AREA = 1.080 1.080 122.634 149.040
 
 # floorplan hooks
 override export MAKE_TRACKS = $(TILE_DIR)/../common/tracks.tcl
