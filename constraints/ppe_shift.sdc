@@ -10,6 +10,9 @@ set_clock_uncertainty -hold 8 [all_clocks]
 # the clock.
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds both resets high while it shifts, so no reset path is timed in this mode.
+set_case_analysis 1 [get_ports {rst_n csr_rst_n}]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -56,10 +59,3 @@ set_max_delay 840 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks c
 set_max_delay 840 -ignore_clock_latency -from [get_clocks csr_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks csr_clk]
 set_false_path -hold -from [get_clocks csr_clk] -to [get_clocks clk]
-
-# asynchronous resets
-# Both resets assert at any time and are released through a synchronizer of each domain that they
-# reach. Their paths are bounded to one core period and have no hold relation to a clock.
-set resets [get_ports {rst_n csr_rst_n}]
-set_max_delay 840 -ignore_clock_latency -from $resets
-set_false_path -hold -from $resets

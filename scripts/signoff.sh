@@ -21,18 +21,28 @@ step() {
   grep -E '^SIGNOFF ' "build/signoff-log/$rev-$name.log"
 }
 
-# layouts
+# The tile's sign-off runs beside the top's layout; the top's sign-off follows both, since its
+# levels check reads the tile's run.
 step tile_layout make final-tile REV=$rev
+( failed=""
+  step signoff_tile signoff run signoff/ppe_tile.toml -D rev=$rev -j 8 --record
+  echo "$failed" > "build/signoff-log/$rev-signoff_tile.failed" ) &
+tile_signoff=$!
 step top_layout make top-final REV=$rev
-
-# the sign-off command, the tile first, since the top's levels check reads the tile's run
-step signoff_tile signoff run signoff/ppe_tile.toml -D rev=$rev -j 4 --record
+wait $tile_signoff
+failed="$failed$(cat "build/signoff-log/$rev-signoff_tile.failed")"
 step signoff_top signoff run signoff/ppe.toml -D rev=$rev -j 4 --record
 
 # the project's own checks on the routed netlists and layouts
 step scan_shift make scan-shift-tile scan-shift-top REV=$rev
 step reset_x make xcheck-tile xcheck-top REV=$rev
-step own_check_faults make checks-sim-faults REV=$rev
+step floorplan make check-floorplan floorplan-final-tile floorplan-final-top REV=$rev
+step vt_mix make vt-mix-tile vt-mix-top REV=$rev
+step clock_arrival make skew-tile skew-top REV=$rev
+step flat_timing make flat-timing REV=$rev
+
+# each own check once on its bad input, where it must fail
+step own_check_faults make checks-sim-faults check-floorplan-fault vt-mix-fault skew-fault flat-timing-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]

@@ -18,6 +18,44 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout flow swaps the flops for scan flops and stitches the chains by location"
 
+# register block crossings between csr_clk and clk, and the raw resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_port.request"]
+reason = "four-phase request from the register port, two flops in u_csr.u_core.u_request_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_core.acknowledge"]
+reason = "four-phase acknowledge from the core, two flops in u_csr.u_port.u_acknowledge_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.u_core.running"]
+reason = "core-ready flag, two flops in u_csr.u_port.u_core_ready_sync that the raw rst_n clears"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_port.command_*", "u_csr.u_port.map_key", "u_csr.u_port.map_value", "u_csr.u_port.ucode_data"]
+reason = "command and staging registers, held while the request is high and taken by the core once u_request_sync shows it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.u_core.payload", "u_csr.u_core.result_status"]
+reason = "access result, held while the acknowledge is high and taken by the port once u_acknowledge_sync shows it with the core-ready flag set"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "raw core reset into the core reset synchronizer and the clear of the core-ready flag synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["csr_rst_n"]
+modes = ["func"]
+reason = "raw register-port reset into u_csr.u_port.u_reset_sync"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ppe_func.sdc"]

@@ -53,6 +53,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # placement
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/optimize.tcl
 export PLACE_DENSITY = 0.75
 export SKIP_REPORT_METRICS = 1
 

@@ -17,7 +17,7 @@ include tools/top_flow.mk
 
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
-TOP_FLOW_FILES = flow/top/config.mk $(foreach hook,outline pins macros keepout pdn scan_swap scan_stitch layer_rc write_def,flow/top/$(hook).tcl)
+TOP_FLOW_FILES = flow/top/config.mk flow/common/tracks.tcl $(foreach hook,outline pins macros keepout pdn scan_swap scan_stitch optimize layer_rc write_def,flow/top/$(hook).tcl)
 TOP_SDC = constraints/ppe_func.sdc constraints/ppe_shift.sdc constraints/ppe_flow.sdc
 
 # Stamps: each holds the hash of a stage's inputs and settings, and is rewritten only when that
@@ -130,7 +130,8 @@ $(TOP_DIR)/route/ppe.odb: $(TOP_DIR)/stamps/route.sha1 $(TOP_DIR)/cts/ppe.odb
 # final database, netlist, parasitics and GDS
 $(eval $(call top_stamp,final,$(TOP_DIR)/route/ppe.odb $(TOP_TILE_GDS),$(TOP_FLOW)))
 
-$(TOP_DIR)/final/ppe.gds: $(TOP_DIR)/stamps/final.sha1 $(TOP_DIR)/route/ppe.odb
+# The typical view is not read by the flow, only by sign-off, so it is made here.
+$(TOP_DIR)/final/ppe.gds: $(TOP_DIR)/stamps/final.sha1 $(TOP_DIR)/route/ppe.odb $(TOP_VIEWS)/ppe_tile_tt.lib
 	rm -rf $(TOP_DIR)/final
 	$(TOP_FLOW_CALL) do-finish do-gds > $(TOP_DIR)/final.log 2>&1 || { tail -30 $(TOP_DIR)/final.log; exit 1; }
 	mkdir -p $(TOP_DIR)/final
