@@ -1,0 +1,14 @@
+name,figure,value
+ppe_tile-base,bench_mpps,595.4
+ppe_tile-base,cell_area_um2,4936.09
+ppe_tile-base,core_area_um2,17985.1
+ppe_tile-base,die_area_um2,18571.9
+ppe_tile-base,excepted_endpoints,0
+ppe_tile-base,exceptions,2
+ppe_tile-base,hold_slack_ns,0.005219
+ppe_tile-base,period_ns,0.84
+ppe_tile-base,power_mw,104.156
+ppe_tile-base,setup_slack_ns,0.058639
+ppe_tile-base,synth_cells,23033
+ppe_tile-base,timed_endpoints,33412
+ppe_tile-base,wire_length_um,367075
