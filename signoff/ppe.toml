@@ -11,12 +11,18 @@ synth = "build/top-$rev/synth/ppe.v"
 def = "build/top-$rev/final/ppe.def"
 gds = "build/top-$rev/final/ppe.gds"
 
+# register port address bits below the 32-bit word
+[[allow]]
+what = "unread_input"
+names = ["csr_addr[0]", "csr_addr[1]"]
+reason = "csr_addr is a byte address of 32-bit registers, whose bits 1:0 the block ignores (interface, register port)"
+
 # scan chains stitched by location after the first global placement
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the layout flow swaps the flops for scan flops and stitches the chains by location"
+reason = "the layout flow swaps the flops for scan flops and stitches the chains by location; tile 0's scan inputs then come from the top's own segments"
 
 # register block crossings between csr_clk and clk, and the raw resets
 [[crossing]]
