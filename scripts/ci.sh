@@ -33,7 +33,7 @@ step unit_map bash tb/unit/run_map.sh
 step unit_tile bash tb/unit/run_tile.sh
 step unit_csr bash tb/unit/run_csr.sh
 step unit_top bash tb/unit/run_top.sh
-step bench_top signoff_step signoff/ppe.toml --only lock,design,bench,mutants -j 8
+step bench_top signoff_step signoff/ppe.toml --only lock,design,bench,mutants,coverage -j 8
 step bench_tile signoff_step signoff/ppe_tile.toml --only lock,design,bench -j 4
 step flow_tile make ci-tile
 step early_tile signoff_step signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def -j 4
