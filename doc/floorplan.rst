@@ -8,20 +8,20 @@ west, so tile 3's exit faces the recirculation memories and the head in the west
 tiles' south edges, with their clock, reset and scan pins, face the row channel, as those of the
 north row do.
 
-Every size below follows from the tile's outline (126.036 x 142.020 um, fixed by the tile's
-floorplan). The script ``flow/top/outline.tcl`` computes the die, the tile sites and the keep-out
-from the tile's LEF, so a change of the tile's outline moves the whole top with it.
+Every size below follows from the tile's outline (123.714 x 150.120 um, fixed at RTL freeze). The
+script ``flow/top/outline.tcl`` computes the die, the tile sites and the keep-out from the tile's
+LEF, so a change of the tile's outline moves the whole top with it.
 
 Outline
 -------
 
 The height is the south strip, two tile rows, the row channel and a north strip:
 
-    H = 24 + 2 x 142.020 + 11.5 + 14 = 333.54 um, which snaps to 333.45 um (1,235 rows).
+    H = 24 + 2 x 150.120 + 11.5 + 14 = 349.74 um, which snaps to 349.65 um (1,295 rows).
 
-The width is 1.6 times the height, snapped to four placement sites: W = 533.52 um. The keep-out is
-centred at W/3 = 177.84 um, and the west column must reach 10 um past its east side, so it is
-W/3 + 20 + 10 = 207.84 um wide, rounded up to 207.9 um. The tile array takes two tiles and one
+The width is 1.6 times the height, snapped to four placement sites: W = 559.44 um. The keep-out is
+centred at W/3 = 186.48 um, and the west column must reach 10 um past its east side, so it is
+W/3 + 20 + 10 = 216.48 um wide, rounded up to 216.5 um. The tile array takes two tiles and one
 column channel, and the east column gets what is left.
 
 .. list-table::
@@ -32,46 +32,47 @@ column channel, and the east column gets what is left.
      - y (um)
      - Contents
    * - West column
-     - 0 to 207.9
-     - 0 to 333.45
+     - 0 to 216.5
+     - 0 to 349.65
      - descriptor pins, extractor and head near mid-height, register block and ``csr_*`` pins to
        the north, recirculation memories beside tile 3's exit, verdict unit to the south
    * - Keep-out
-     - 157.84 to 197.84
-     - 146.725 to 186.725
+     - 166.48 to 206.48
+     - 154.825 to 194.825
      - nothing: no cells, no rows, no wires on M1 to M7
    * - North row (tiles 0, 1)
-     - 207.936 to 333.972, 345.456 to 471.492
-     - 177.600 to 319.620
+     - 216.5 to 340.214, 351.714 to 475.428
+     - 185.62 to 335.74
      - R0
    * - South row (tiles 3, 2)
-     - 207.924 to 333.960, 345.444 to 471.480
-     - 24.028 to 166.048
+     - as the north row
+     - 24.0 to 174.12
      - R180
    * - South strip
-     - 207.9 to 471.5
+     - 216.5 to 475.4
      - 0 to 24
      - the verdict crossing to the east column, pipelined once
    * - East column
-     - 471.5 to 533.52
-     - 0 to 333.45
+     - 475.4 to 559.44
+     - 0 to 349.65
      - turn register, verdict output stage, ``vout_*`` pins
 
-Each tile is moved by up to 0.1 um from its nominal site so that its pins land on the top's
-tracks, which is why the two rows start 12 nm apart in x. The north row is aligned by
-``place_macro``. In R180 the M4 and M6 pins of a tile cannot both land on track, because the offsets
-of the two layers' tracks (12 nm on a 48 nm pitch, 16 nm on a 64 nm pitch) do not mirror alike, so
-the south row is placed on its M5 and M6 tracks and its M4 pins lie 8 nm off the top's M4 tracks.
-The column channel is then 11.484 um and the row channel 11.552 um wide, both under the 12 um
-limit, which leaves room for the clock, reset and scan wires and the channel's supply straps.
+These are the nominal sites. Each tile is then moved by up to 0.2 um so that its pins land on the
+top's tracks. The north row is aligned by ``place_macro``. The south row is turned by 180
+degrees, and its context pins alternate between M4 (48 nm pitch) and M6 (64 nm pitch). With the
+platform's tracks (M4 from 12 nm, M6 from 16 nm) no position of a turned tile puts both layers on
+track, and the router found no access to the 8 nm offset M4 pins of the first layout. Both levels
+therefore make their M6 tracks from 12 nm, like M4's (``flow/common/tracks.tcl``), and the south
+row is placed on a multiple of 192 nm, the common pitch, as well as on its M5 tracks. The floorplan
+check measures the channels after this alignment, and both stay under the 12 um limit.
 
 Keep-out
 --------
 
-The chip's thermal and process monitor takes 40 x 40 um centred at (W/3, H/2) = (177.84, 166.725)
+The chip's thermal and process monitor takes 40 x 40 um centred at (W/3, H/2) = (186.48, 174.825)
 um. We draw it as a hard placement blockage, as a routing blockage on each of M1 to M7, and we cut
 the placement rows around it, so that no supply rail runs through it. The grid's M8 and M9 straps
-pass over it. Its east side is 10.08 um from tiles 0 and 3. It faces the west end of the row channel,
+pass over it. Its east side is 10.02 um from tiles 0 and 3 at their nominal sites. It faces the west end of the row channel,
 which is why the tiles keep their context pins out of the 30 um of each side edge nearest that
 channel, and why the clock, reset and scan wires reach the row channel through the 10 um gap.
 
@@ -104,15 +105,15 @@ Pins
      - M4
    * - Register port (``csr_*``)
      - north
-     - x from 30 to 147.9, over the register block
+     - x from 30 to 156.5, over the register block
      - M5
    * - ``clk``
      - north
-     - x = 339.71, over the column channel
+     - x = 345.96, over the column channel
      - M5
    * - ``rst_n``
      - north
-     - x = W/2 = 266.76
+     - x = W/2 = 279.72
      - M5
    * - ``desc_ready``, ``vout_valid``
      - west, east
@@ -134,14 +135,26 @@ those two outputs take the north ends of their interfaces' ranges, about 400 um 
 them further north shortens the reset's path but lengthens the one from each output's own
 register, and the worse of the two was then 70 ps later after a trial timing repair.
 
-Clock entry
------------
+Clock tree
+----------
 
-``clk`` enters at the north edge above the column channel and runs down that channel to its
-crossing with the row channel. There the tree branches to the four tiles' clock pins, which lie at
-the middle of the tiles' south edges, each about 70 um from the crossing. Further branches go to the
-west and east columns. The turn register and the verdict output stage in the east
-column are therefore about as far from the root as the head in the west column.
+``clk`` enters at the north edge above the column channel. The tree builder first builds the
+register trees of ``clk`` and ``csr_clk`` from their ports, with the clock gates balanced against
+the ungated branches, while the tiles and the memories are off the clock net
+(``flow/top/clock_tree.tcl``). The tiles then get a designed H-tree (``flow/top/clock_tree_post.tcl``):
+a BUFx16f head just below the pin, one midway down the column channel and one at the crossing of
+the two channels, and a BUFx12 branch buffer for each tile column, midway between that column's
+two tile clock pins, which all face the row channel. Each memory gets a buffer of its own beside
+its clock pins, fed from the same net as the nearest ungated leaf buffer, so that it is clocked
+with the registers around it.
+
+The tiles' registers sit behind their own trees, about 284 ps at the slow corner by the tiles'
+timing views. The script compares the mean latency of the top's registers with the tile pins'
+latency plus that figure, and adds delay buffers on the early side until the two are within
+15 ps: on the trunk before the crossing where the registers are later, ahead of the register
+trees' roots where the tiles are. In the first full pass the tiles were later, and five buffers
+went ahead of the register trees. Flat timing then put the mean arrival of the top's registers
+within about 11 ps of the tiles' registers.
 
 Power grid
 ----------
@@ -182,8 +195,10 @@ by half a pitch: VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j) um 
 origin. Each bump is modelled as points on the M9 straps of its net under a 16 um pad, four points
 along each strap, which gives 77 VDD bumps and 60 VSS bumps of 8 points each. ``make
 top-power-sources`` writes these points from the placed database to
-``build/top/power_sources.toml``, in the form of the sign-off configuration's ``power.sources``.
-The static drop budget of the top is 2% of the supply (bumps to tile pins).
+``build/top-base/power_sources.toml``, in the form of the sign-off configuration's ``power.sources``.
+The static drop budget of the top is 2% of the supply (bumps to tile pins). These points are not
+yet in the sign-off configuration, so sign-off feeds each net over all its M9 straps, which
+understates the drop.
 
 The west column is much larger than its logic needs, because the keep-out fixes its width. Its
 spare area is meant for decap cells. None are placed yet: they must go in before detailed routing,

@@ -203,8 +203,9 @@ cycle that a reset starts.
 Full scan uses the kit's SDFH flops, whose chains invert. Each tile has 8 chains. At the top, chain
 k (0 to 7) runs through the top's own ``clk`` segment k and then through chain k of tiles 0 to 3,
 and chain 8 holds the ``csr_clk`` flops. Clock gates are the kit's ICG cells with their test enable
-on ``scan_en``. Flops and the clock tree use LVT, and SLVT is used only where timing needs it, at most
-35% of the cells of each level.
+on ``scan_en``. The clock tree and the clock gates use LVT. Logic and flops use LVT, and SLVT only
+where timing needs it, at most 35% of the cells of each level; at the top, timing repair may take
+SLVT scan flops, which the tile does not need.
 
 Memories
 --------
