@@ -57,6 +57,10 @@ module ppe_extract
   logic [15:0]  in_handle;
   logic         in_free;
 
+  // Stage 1 reduces the header words to four carry-save terms, so that stage 2 keeps two adder
+  // levels ahead of its end-around add.
+  localparam int TERMS = 4;
+
   // stage 1 register
   logic         parse_valid;
   logic         parse_free;
@@ -73,7 +77,7 @@ module ppe_extract
   logic [6:0]   parse_l4;
   logic [3:0]   parse_ihl;
   logic [15:0]  parse_hash;
-  logic [15:0]  parse_partial [8];
+  logic [15:0]  parse_partial [TERMS];
 
   assign parse_free = !parse_valid || skid_ready;
   assign in_free = !in_valid || parse_free;
@@ -161,9 +165,8 @@ module ppe_extract
     end
   end
 
-  // stage 1: header words, reduced to eight carry-save terms
+  // stage 1: header words, reduced to four carry-save terms
   localparam int WORDS = 25;
-  localparam int TERMS = 8;
 
   logic [15:0] masked_word [WORDS];
   logic [15:0] partial [TERMS];

@@ -150,10 +150,16 @@ module ppe_vout_fifo
       end
     end
 
+    // out_ready arrives late in the cycle and reaches every bit of the lane, so it selects at the
+    // last gate between the next values of a taken or empty register and of a held one.
+    logic [SIZE-1:0] lane_when_taken;
+    logic [SIZE-1:0] lane_when_held;
+
+    assign lane_when_taken = lane_has_data ? lane_out : out_data[LOW +: SIZE];
+    assign lane_when_held = (!out_valid_lane[lane] && lane_has_data) ? lane_out : out_data[LOW +: SIZE];
+
     always_ff @(posedge clk) begin
-      if (lane_load && lane_has_data) begin
-        out_data[LOW +: SIZE] <= lane_out;
-      end
+      out_data[LOW +: SIZE] <= out_ready ? lane_when_taken : lane_when_held;
     end
 
     // each copy names the head, or the bypass while the store is empty
