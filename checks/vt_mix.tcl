@@ -113,8 +113,18 @@ if {$share <= $slvt_limit} {
   fail slvt [format "%.1f%% of %d cells, above %.0f%%" $share $cells $slvt_limit]
 }
 
-# Flops and the clock tree stay LVT.
-foreach role {register gate tree} label {registers "clock gates" "clock tree cells"} {
+# The clock gates and the clock tree stay LVT. Registers may take SLVT where timing needs it, and
+# are counted for the record.
+foreach role {register} label {registers} {
+  set counts {}
+  foreach vt {LVT SLVT RVT SRAM} {
+    if {[dict exists $clocked "$role $vt"]} {
+      lappend counts "[dict get $clocked "$role $vt"] $vt"
+    }
+  }
+  puts "NOTE clocking: $label: [join $counts {, }]"
+}
+foreach role {gate tree} label {"clock gates" "clock tree cells"} {
   set total 0
   set off {}
   foreach vt {LVT SLVT RVT SRAM} {

@@ -21,9 +21,10 @@ set_load 4 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# The memories and the tile views rest on typical-only memory models, so their arcs get 10%.
-# At the top only the 64x64 memory and the tile are present; the other two appear in flat timing.
-foreach master {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256 ppe_tile} {
+# The memories have typical views only, so their arcs get 10%. At the top only the 64x64 memory is
+# present; the other two appear in flat timing. The tile has a view for each corner, and its port
+# arcs begin and end at its own registers, so it takes the 5% of the other cells.
+foreach master {fakeregfile_64x64 fakeregfile_128x64 fakeram7_64x256} {
   set cells [get_lib_cells -quiet */$master]
   if {[llength $cells]} {
     set_timing_derate -early 0.90 -cell_delay $cells

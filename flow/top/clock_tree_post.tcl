@@ -70,16 +70,21 @@ proc late_arrival {pin} {
   return $late
 }
 
-# Clock tree latency inside the tile at the slow corner, from its timing view, at the sharpest
-# clock slew of the view's table.
+# Mean clock tree latency inside the tile at the slow corner, from its timing view: midway between
+# the earliest and the latest register, at the sharpest clock slew of the view's tables.
 proc tile_latency {} {
   set file [open $::env(TOP_TILE_LIB)]
   set text [read $file]
   close $file
-  if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\([a-z_0-9]+\) \{\s*values\("([0-9.]+)} $text -> value]} {
-    error "no max_clock_tree_path in $::env(TOP_TILE_LIB)"
+  set latency {}
+  foreach kind {min max} {
+    set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([a-z_0-9]+\) \{\s*values\("([0-9.]+)} $kind]
+    if {![regexp $pattern $text -> value]} {
+      error "no ${kind}_clock_tree_path in $::env(TOP_TILE_LIB)"
+    }
+    lappend latency $value
   }
-  return $value
+  return [expr {([lindex $latency 0] + [lindex $latency 1]) / 2.0}]
 }
 
 proc register_latency {} {

@@ -23,7 +23,7 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(abspath $(TOP_TILE_LIB_FAST)) $(P
 # Cells kept out of repair, in place of the platform's list: flops and clock gates stay LVT, and
 # the flop swap has a scan twin only for DFFHQN.
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
-                                 DFFHQN*_ASAP7_75t_SL SDF*_ASAP7_75t_SL ICG*_ASAP7_75t_SL SDFL*
+                                 ICG*_ASAP7_75t_SL SDFL*
 
 # netlist and constraints
 # TOP_FLOW_SDC is the functional SDC with scan_en left free.

@@ -21,7 +21,7 @@ set_io_pin_constraint -region left:[top_range [expr {$middle - 60}] [expr {$midd
 
 # verdicts, beside the output stage in the east column
 set_io_pin_constraint -region right:[top_range 40 [expr {$middle + 40}]] \
-  -pin_names {vout_ready vout_header[*] vout_len[*] vout_handle[*] vout_action[*] vout_queue[*]}
+  -pin_names {vout_header[*] vout_len[*] vout_handle[*] vout_action[*] vout_queue[*]}
 
 # register port over the register block in the west column
 set_io_pin_constraint -region top:[top_range 30 [expr {$west_width - 60}]] \
@@ -48,3 +48,7 @@ place_pin -pin_name clk -layer M5 -location [list $clock_x $die_height] -force_t
 place_pin -pin_name rst_n -layer M5 -location [list [expr {$die_width / 2.0}] $die_height] -force_to_die_boundary
 place_pin -pin_name desc_ready -layer M4 -location [list 0 [expr {$middle + 60}]] -force_to_die_boundary
 place_pin -pin_name vout_valid -layer M4 -location [list $die_width [expr {$middle + 40}]] -force_to_die_boundary
+
+# vout_ready gates every lane of the output register, and the lanes lie along the verdict pins, so
+# it enters at the middle of their range.
+place_pin -pin_name vout_ready -layer M4 -location [list $die_width [expr {($middle + 80) / 2.0}]] -force_to_die_boundary
