@@ -455,8 +455,14 @@ if {$level eq "top"} {
         lappend missing $layer
       }
     }
-    expect keepout [expr {![llength $missing]}] \
-      "routing blockages over it on M1 to M7[expr {[llength $missing] ? ", missing on $missing" : ""}]"
+    # The flow's last stage takes the routing blockages out, so a routed layout is held to the
+    # wires inside the keep-out alone, below.
+    if {[info exists ::env(CHECK_ROUTED)] && $::env(CHECK_ROUTED)} {
+      puts "NOTE keepout: routing blockages not judged after routing, which removes them; wires are"
+    } else {
+      expect keepout [expr {![llength $missing]}] \
+        "routing blockages over it on M1 to M7[expr {[llength $missing] ? ", missing on $missing" : ""}]"
+    }
 
     if {[llength $tiles] == 4} {
       set nearest [tcl::mathfunc::min {*}[lmap box $boxes {gap $keepout $box}]]
@@ -501,8 +507,10 @@ if {$level eq "top"} {
       }
       set wire [$net getWire]
       if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      # This OpenROAD returns the wire's bounds as an optional box that Tcl cannot open, so the
+      # bounds serve only where they are a plain box.
       set bounds [$wire getBBox]
-      if {$bounds eq "" || ![overlaps [box_um $bounds] $keepout]} continue
+      if {![catch {box_um $bounds} wire_box] && ![overlaps $wire_box $keepout]} continue
       foreach {layer box} [wire_shapes $wire] {
         if {$layer in $low_layers && [overlaps $box $keepout]} {
           lappend shapes [$net getName]

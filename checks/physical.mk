@@ -122,7 +122,7 @@ floorplan-final-tile:
 
 floorplan-final-top:
 	@mkdir -p $(PHYS_OUT)
-	@CHECK_LEVEL=top CHECK_DEF=$(PHYS_TOP_DEF) CHECK_LEFS="$(PHYS_CELL_LEFS) $(PHYS_MEMORY_LEFS) $(PHYS_TILE_LEF)" \
+	@CHECK_LEVEL=top CHECK_DEF=$(PHYS_TOP_DEF) CHECK_ROUTED=1 CHECK_LEFS="$(PHYS_CELL_LEFS) $(PHYS_MEMORY_LEFS) $(PHYS_TILE_LEF)" \
 	CHECK_SETTINGS=flow/top/config.mk $(PHYS_OPENROAD) checks/floorplan_check.tcl > $(PHYS_OUT)/floorplan-final-top.log 2>&1; \
 	status=$$?; $(PHYS_REPORT_LINES) $(PHYS_OUT)/floorplan-final-top.log | tee $(PHYS_OUT)/floorplan-final-top.txt; exit $$status
 

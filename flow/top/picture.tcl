@@ -11,10 +11,11 @@ set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
 set area [lmap edge [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$edge / double($dbu)}}]
 
-# tiles, memories, cells and the signal wires above them, without the grid's straps and fill
+# tiles, memories, cells and the top's M7 wires, without the grid's straps, fill and lower wires
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Layers/M8" visible false
-gui::set_display_controls "Layers/M9" visible false
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Layers/M1" visible true
+gui::set_display_controls "Layers/M7" visible true
 save_image -area $area -resolution 0.5 $::env(PICTURE_PNG)

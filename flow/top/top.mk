@@ -7,6 +7,8 @@ TOP_TILE_DIR ?= $(if $(TILE_BUILD),$(TILE_BUILD),build/tile-base)
 TOP_TILE_STAGE ?= 6_final
 TOP_TILE_DB ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).odb
 TOP_TILE_DEF ?= $(TOP_TILE_DIR)/layout/results/$(TOP_TILE_STAGE).def
+# The tile's utilization target holds at placement, so its floorplan check reads the placed DEF.
+TOP_TILE_PLACED_DEF = $(TOP_TILE_DIR)/layout/results/$(if $(filter 3_3_place_gp,$(TOP_TILE_STAGE)),3_3_place_gp,3_place).def
 TOP_TILE_SDC ?= constraints/ppe_tile_func.sdc
 TOP_TILE_GDS = $(TOP_TILE_DIR)/layout/results/6_final.gds
 TOP_TILE_SPEF = $(if $(filter 6_final,$(TOP_TILE_STAGE)),$(TOP_TILE_DIR)/layout/results/6_final.spef)
@@ -187,7 +189,7 @@ check-floorplan-top: $(TOP_DIR)/place/ppe.def
 	CHECK_SETTINGS=flow/top/config.mk $(TOP_CHECK)
 
 check-floorplan-tile: | $(TOP_TILE_TARGET)
-	CHECK_LEVEL=tile CHECK_REV=$(TOP_REV) CHECK_DEF=$(TOP_TILE_DEF) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
+	CHECK_LEVEL=tile CHECK_REV=$(TOP_REV) CHECK_DEF=$(TOP_TILE_PLACED_DEF) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	CHECK_SETTINGS=flow/tile/config.mk $(TOP_CHECK)
 
 # The bad input is the placed top with its keep-out moved 8 um east, 2 um from the tiles. The check
@@ -210,3 +212,12 @@ top-ci:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_TILE_STAGE=3_3_place_gp \
 	  check-floorplan-fault check-floorplan-top check-floorplan-tile
 
+
+# picture of the routed top, as in the README
+$(TOP_DIR)/routed.png: $(TOP_DIR)/final/ppe.gds
+	PICTURE_DEF=$(TOP_DIR)/final/ppe.def PICTURE_LEFS="$(TOP_CHECK_LEFS) $(TOP_VIEWS)/ppe_tile.lef" \
+	PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > $@.log 2>&1
+	test -s $@
+
+.PHONY: picture-top
+picture-top: $(TOP_DIR)/routed.png
