@@ -65,6 +65,7 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree.tcl
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/clock_tree_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 6
 
