@@ -13,3 +13,4 @@ tile_routing_trial_e,tile,base,detailed route (trial),-,-,-,62 (global route tra
 tile_routing_trial_f,tile,base,detailed route (trial),-,-,-,72 (global route tracks),0,-,runs/tile_floorplan_routing.rst
 tile_placement_base_trials,tile,base,detailed placement,0.0,0.0,12.1,-,-,4382,runs/tile_placement_base.rst
 tile_full_pass_base,tile,base,sign-off (routed),+58.6 (SS),0.0,+5.2 (FF),19 (global route tracks),0,4936,runs/tile_full_pass_base.rst
+top_full_pass_base_second,top,base,sign-off (timing only),-53.0 (SS),-2527,+1.6,-,0 (router),-,runs/top_full_pass_base.rst

@@ -1,0 +1,132 @@
+Top: first full pass
+====================
+
+The base top was taken from placement through its clock trees, routing and GDS, with the routed
+tile's views and GDS, and signed off with the sign-off command. Two layouts were signed off: the
+first as ``make signoff`` built it, and a second after the fixes that the first one's reports called
+for.
+
+Clock tree
+----------
+
+The first tree was built by the tree builder on a tap below the clock pin, with the H-tree to the
+tiles built by script before it. Given only that tap, the builder left the nets behind the clock
+gates without a tree (a slew of 361 ps at a register); given the tap and every gated net, it
+balanced none of them against the rest, and the port registers ended up to 160 ps from the mean
+clock arrival. The builder now builds the register trees of both clocks from their ports, with the
+tiles and memories off the clock net, and the H-tree follows (``flow/top/clock_tree.tcl`` and
+``clock_tree_post.tcl``). The register tree then had 26 ps of skew.
+
+The H-tree is balanced by adding delay on the early side. The first balance took the tile's
+latest register (the view's ``max_clock_tree_path``, 270 ps at SS) for its latency, which left the
+top's registers 40 ps behind the tiles' in flat timing, and 21 ps of hold missing at FF between
+tile 3 and the exit. The second takes the midpoint of the earliest and latest (226 ps, against
+the mean of 225 ps that the tile's sign-off measured), and flat timing then put the top's registers
+within 16 ps of the tiles' at SS and 13 ps at FF.
+
+Routing
+-------
+
+The south row's M4 context pins lay 8 nm off the top's tracks, and global routing stopped::
+
+    [ERROR DRT-0073] No access point for u_tile3/out_meta[0] (ppe_tile). 1661 pins have none
+
+Both levels now make their M6 tracks from 12 nm, as M4's, and the south row is placed on the
+192 nm common pitch, so that both pin layers land on track. Each layout then routed with no
+violations.
+
+Constraints
+-----------
+
+The first sign-off run also found faults in the constraints and the configuration:
+
+- In shift mode the reset bound of 840 ps met the 3 ns output budget of ``vout_valid`` and
+  ``desc_ready``, which no layout can meet (-2.2 ns at every corner in a trial of flat timing).
+  The tester holds both resets high while it shifts, and the shift SDC now says so.
+- The typical tile view had been written from an older tile, and gave -0.95 ns of hold at TT on
+  every path into a tile; ``make top-final`` now rebuilds it with the other two.
+- ``csr_addr`` bits 1:0 are unread by design, and the structure check needs that listed.
+- The equivalence checks compared tile 0's scan inputs, which the stitching rewires to the top's
+  own segments; they are now compared with ``scan_en`` low, where the tile does not read them.
+
+First layout (make signoff)
+---------------------------
+
+``make signoff`` on commit 0c11df4 built both levels and gave the tile ``SIGNOFF PASS``. The top's
+timing at the slow corner::
+
+    fail setup/func/SS: -0.23242 ns (at least 0), vout_ready to u_vout_fifo.out_data[25]$_DFFE_PP_/D; 458 of 52091 endpoints miss
+    fail setup/func/TT: -0.035945 ns (at least 0), vout_ready to u_vout_fifo.read_select[3][2]$_DFF_P_/D; 26 of 52091 endpoints miss
+    fail output_setup/func/SS: -0.047073 ns (at least 0), rst_n to vout_valid; 12 of 604 endpoints miss
+    fail slew/func/SS: 11 pins over; worst load_slew105410/A 0.3719 ns (at most 0.32), clkbuf_leaf_266_clk/A 0.3641 ns (at most 0.32)
+
+A flat timing trial with the flow's own parasitics grouped the failing paths: ``vout_ready`` into
+the output register (-286 ps), the verdict's crossing of the south strip into the output store
+(-160 ps), and the extractor's checksum stage 2 (-85 ps in the run before).
+
+Second layout
+-------------
+
+The fixes, each tied to those reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Fix
+   * - ``vout_ready`` reaches 561 output bits from the north end of the verdict pins
+     - the pin at the middle of their range; in the RTL, ``vout_ready`` selects at the last gate
+       of each lane between the next values of a taken and a held output register
+   * - checksum stage 2 (four carry-save levels and the end-around add) -85 ps, stage 1 +92 ps
+     - stage 1 reduces to four terms instead of eight
+   * - tile views derated by 10%, as if they were typical-only memories
+     - 5%, as other cells: the tile has a view for each corner and its port arcs run between its
+       own registers
+   * - logic repair was limited to LVT flops
+     - SLVT scan flops where timing needs them (912 of 22,829, 4.0%)
+   * - H-tree balanced to the tile's latest register
+     - balanced to the midpoint
+
+Flat timing of the second layout with the flow's parasitics, before sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Setup WNS at SS (ps)
+     - Failing endpoints at SS
+     - Hold WNS at FF (ps)
+   * - first
+     - -209.6
+     - 276
+     - -0.6
+   * - second, without the RTL change at the output register
+     - -59.3
+     - 171
+     - +1.0
+   * - second
+     - -47.6
+     - 192
+     - +3.1
+
+What is left at SS is ``vout_ready`` into the output register (165 endpoints) and the output
+register to ``vout_header`` (21). The repair rebuilds the lanes' select logic with the rest
+(``OR2``, ``AND2``), so ``vout_ready`` still passes four gates and eight buffers.
+
+Sign-off of the two layouts
+---------------------------
+
+The first layout's run (``make signoff``, commit 0c11df4) was stopped at the session's end during
+DRC. Before that it gave: setup -232 ps at SS (458 endpoints), slew over the limit on 11 pins,
+port registers of the output stage up to 128 ps from the mean clock arrival, a static drop of 5.5%
+at tile 3 against the top's 2%, and a gate-level simulation of the synthesized netlist that trips
+the tile's assertion at ``ppe_tile.sv:565`` in every run. Equivalence, LVS, routing, placement,
+grid, crossings, coverage and mutants passed.
+
+The second layout (commit 41b6d0b) was signed off for timing only (``--only
+slack,clocks,electrical``), since its full run ran out of memory beside the other runs: setup
+-53 ps at SS on 198 endpoints, all ``vout_ready`` into the output register; hold +1.6 ps; clocks
+and electrical pass. The tile's full run on the same commit gave ``SIGNOFF PASS``. Not run on the
+second layout: DRC, LVS, IR drop, gate-level simulation and the levels check. The own checks on
+it: scan shift and four-state checks pass; Vt mix fails on 795 SLVT clock-tree cells; the
+floorplan checks pass.

@@ -8,51 +8,54 @@ loads microcode and reads and writes the per-tile hash maps through a register p
 built in ASAP7 for 1.19 GHz at the slow corner, with four hardened `ppe_tile` partitions and 48
 SRAMs.
 
-![Placed stage tile](doc/images/tile_placed.png)
+![Routed top](doc/images/top_routed.png)
 
-The stage tile after detailed placement (run `tile_placement_base`): microcode memory at the
-north-west, key memories in the left column and value memories in the right one, with the map
-logic between them and the room reserved for the final revision's atomic adder.
+The routed top (commit 41b6d0b, `make picture-top`): the four tiles in the U fold, the keep-out
+west of the tile array with the recirculation memories below it, and the top's M7 wiring in the
+west and east columns.
 
 ## Status
 
-The RTL of both levels, the reference model and the top-level testbench are complete and pass. The
-tile and the top are synthesized, floorplanned and placed. Clock trees, routing, GDS and the full
-sign-off run are not done yet, so **the design is not signed off**. The figures come from the runs
-named in the table (records in `runs/`) on the RTL of the commit that last changed this table.
+Both levels of the `base` revision are routed to GDS. The RTL is frozen and the tile outline is
+fixed at 123.714 x 150.120 um (record "Stage tile: first full pass"). **The tile is signed off;
+the top is not.** Figures come from the runs named in the table (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 0.840 ns | tile placed: worst setup slack +54.3 ps, hold +12.1 ps (ideal clocks) | `tile_placement_base` |
-| | | top placed: WNS -531 ps, TNS -175 ns before any repair (open) | `top_placement_base` |
-| Workload rate | at least 595 Mpps | 595.4 Mpps (`FIGURE mpps`, RTL) | sign-off bench check |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `tile_full_pass_base`, commit 0c11df4; again PASS on 41b6d0b |
+| Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (FF) | `tile_full_pass_base` |
+| Top timing at SS | 0.840 ns | setup -53 ps, 198 endpoints, `vout_ready` into the output register (open) | `top_full_pass_base`, commit 41b6d0b, timing checks only |
+| Top IR drop | 2% per rail | 5.5% at tile 3, first layout (open) | `top_full_pass_base` |
+| Tile IR drop | 1% | 0.41% | `tile_full_pass_base` |
+| Workload rate | at least 595 Mpps | 595.4 Mpps | sign-off bench check |
 | Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
-| Tile size | 24,000 cells (estimate) | 22,990 cells, 7,382 flops synthesized (`ALU_OPS` = 1) | `tile_first_synthesis` |
-| Top size, own cells | 16,000 cells (estimate) | 52,512 cells, 21,223 flops synthesized | `top_placement_base` |
-| Tile utilization at base | about 44% | 44.1% in 129.6 x 150.1 um | `tile_placement_base` |
-| Tile utilization at final | 47% | 44.8% in the same outline; setup +11.8 ps, hold +11.6 ps | `tile_placement_final` |
-| Top outline | near 1.6:1 | 533.5 x 333.5 um (1.60:1) | `top_placement_base` |
-| Keep-out | 40 x 40 um at (W/3, H/2), 10 um from the tiles | at (177.8, 166.7) um, 10.08 um clear | floorplan check |
-| Channels between tiles | at most 12 um | 11.48 and 11.55 um | floorplan check |
-| SLVT share | at most 35% of cells | tile 6.0% | `tile_placement_base` |
-| Coverage | 90% of lines and branches | 99.9% lines, 99.8% branches | sign-off coverage check |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 80% | sign-off mutants check |
-| Routing, DRC, LVS, IR drop, timing sign-off | clean | not run | |
+| Tile utilization, final / base | 47% / about 44% | 47.0% / 46.1% at placement | `tile_full_pass_base` |
+| Top outline | near 1.6:1 | 559.44 x 349.65 um (1.60:1) | floorplan check |
+| Channels between tiles | at most 12 um | under 12 um (floorplan check) | floorplan check |
+| SLVT share | at most 35% | tile 3.1%, top 17.2% | Vt check, commit 41b6d0b |
+| Top size, own cells | 16,000 (estimate) | 57,237 (open, see the specification's Size) | top sign-off size check |
+| Coverage | 90% of lines and branches | tile run 100% / 100% | tile sign-off |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels | own checks, commit 41b6d0b |
+| Routing, LVS | clean | tile clean; top routed with no violations, LVS passed on the first layout | |
 
-Open items are listed in `signoff/pending`.
+Open items, with their figures, are listed in `signoff/pending`. The top's full sign-off on the
+second layout, its DRC, IR drop and gate-level simulation, and the LVT clock-tree buffer list
+(committed, not yet run) are the next work.
 
 ## Using the repository
 
 The test command is `make ci` (also what `.ci/run` calls). It runs the unit testbenches, the
 sign-off command's `lock`, `design`, `bench` and `mutants` checks on the top and the tile, the
 tile's flow through global placement with the equivalence proof, the early sign-off runs of both
-levels, and the floorplan check with its failing test case. It takes about 35 minutes on 15 cores.
+levels, and the floorplan check with its failing test case. It took 32 minutes on a clean clone of commit 41b6d0b (10 passed, 0 failed).
 
 | Target | What it does |
 | --- | --- |
 | `make place-tile` | synthesis, floorplan, scan, placement of the tile (`REV=final` for the final revision) |
 | `make top-place top-timing` | the top's synthesis, tile views, floorplan and placement, placed timing |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
+| `make final-tile top-final` | both levels to GDS |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing) and their failing cases |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
@@ -75,6 +78,6 @@ versions and the steps they run. `make model` needs rumur.
 | `tools/` | everything that names the team's tools |
 | `eco/` | the final revision's RTL patch and the script that applies it |
 | `signoff/` | sign-off configurations, locked limits, open items |
-| `checks/` | the floorplan and scan target check |
+| `checks/` | the project's own checks, with bad inputs in `tests/cases/` |
 | `doc/` | specification, interface, floorplan, budgets, review table, verification plan |
 | `runs/` | table of runs and a record of each run that decided something |
