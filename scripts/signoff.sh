@@ -31,7 +31,8 @@ tile_signoff=$!
 step top_layout make top-final REV=$rev
 wait $tile_signoff
 failed="$failed$(cat "build/signoff-log/$rev-signoff_tile.failed")"
-step signoff_top signoff run signoff/ppe.toml -D rev=$rev -j 6 --record
+# Nothing else runs beside the top's sign-off, whose drc checks the top in some 400 windows.
+step signoff_top signoff run signoff/ppe.toml -D rev=$rev -j 12 --record
 
 # the project's own checks on the routed netlists and layouts
 step scan_shift make scan-shift-tile scan-shift-top REV=$rev
@@ -40,9 +41,10 @@ step floorplan make check-floorplan floorplan-final-tile floorplan-final-top REV
 step vt_mix make vt-mix-tile vt-mix-top REV=$rev
 step clock_arrival make skew-tile skew-top REV=$rev
 step flat_timing make flat-timing REV=$rev
+step ir_top make ir-top REV=$rev
 
 # each own check once on its bad input, where it must fail
-step own_check_faults make checks-sim-faults check-floorplan-fault vt-mix-fault skew-fault flat-timing-fault REV=$rev
+step own_check_faults make checks-sim-faults check-floorplan-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]
