@@ -105,7 +105,7 @@ DB=$(TOP_DIR)/$(3)/ppe.odb DEF=$(TOP_DIR)/$(3)/ppe.def $(TOP_PNR) flow/top/write
 endef
 
 $(TOP_DIR)/place/ppe.odb: $(TOP_DIR)/stamps/place.sha1 $(TOP_VIEWS)/ppe_tile_ff.lib
-	rm -rf $(TOP_RUN) $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/final
+	rm -rf $(TOP_RUN) $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/route_eco $(TOP_DIR)/final
 	mkdir -p $(TOP_RUN)
 	$(TOP_FLOW_CALL) place > $(TOP_DIR)/place.log 2>&1 || { tail -30 $(TOP_DIR)/place.log; exit 1; }
 	$(call save_top_stage,2_floorplan,2_floorplan,floorplan)
@@ -115,7 +115,7 @@ $(TOP_DIR)/place/ppe.odb: $(TOP_DIR)/stamps/place.sha1 $(TOP_VIEWS)/ppe_tile_ff.
 $(eval $(call top_stamp,cts,flow/top/clock_tree.tcl flow/top/clock_tree_post.tcl flow/common/memory_clocks.tcl $(TOP_DIR)/place/ppe.odb,$(TOP_FLOW)))
 
 $(TOP_DIR)/cts/ppe.odb: $(TOP_DIR)/stamps/cts.sha1 $(TOP_DIR)/place/ppe.odb
-	rm -rf $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/final
+	rm -rf $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/route_eco $(TOP_DIR)/final
 	$(TOP_FLOW_CALL) do-4_1_cts do-4_cts > $(TOP_DIR)/cts.log 2>&1 || { tail -30 $(TOP_DIR)/cts.log; exit 1; }
 	$(call save_top_stage,4_cts,4_cts,cts)
 	grep -h 'H-tree' $(TOP_RUN)/logs/asap7/ppe/base/4_1_cts.log
@@ -124,16 +124,35 @@ $(TOP_DIR)/cts/ppe.odb: $(TOP_DIR)/stamps/cts.sha1 $(TOP_DIR)/place/ppe.odb
 $(eval $(call top_stamp,route,$(TOP_DIR)/cts/ppe.odb,$(TOP_FLOW)))
 
 $(TOP_DIR)/route/ppe.odb: $(TOP_DIR)/stamps/route.sha1 $(TOP_DIR)/cts/ppe.odb
-	rm -rf $(TOP_DIR)/route $(TOP_DIR)/final
+	rm -rf $(TOP_DIR)/route $(TOP_DIR)/route_eco $(TOP_DIR)/final
 	$(TOP_FLOW_CALL) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(TOP_DIR)/route.log 2>&1 \
 	  || { tail -30 $(TOP_DIR)/route.log; exit 1; }
 	$(call save_top_stage,5_route,5_route,route)
 
+# ECO on the routed database: input port buffers and hold repair with the wires extracted
+# (flow/top/route_eco.tcl). It starts from the route stage's saved database each time and writes
+# the flow's 5_route.odb, from which the final stage builds.
+TOP_ECO_HOLD_MARGIN = 5
+$(eval $(call top_stamp,route_eco,flow/top/route_eco.tcl $(TOP_DIR)/route/ppe.odb,$(TOP_FLOW) ROUTE_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN)))
+
+$(TOP_DIR)/route_eco/ppe.odb: $(TOP_DIR)/stamps/route_eco.sha1 $(TOP_DIR)/route/ppe.odb
+	rm -rf $(TOP_DIR)/route_eco $(TOP_DIR)/final
+	cp $(TOP_DIR)/route/ppe.odb $(TOP_RESULTS)/5_route_pre_eco.odb
+	$(TOP_FLOW_CALL) run RUN_SCRIPT=$(CURDIR)/flow/top/route_eco.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	  ROUTE_ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) > $(TOP_DIR)/route_eco.log 2>&1 \
+	  || { tail -30 $(TOP_DIR)/route_eco.log; exit 1; }
+	grep -q '^route ECO after' $(TOP_DIR)/route_eco.log || { tail -30 $(TOP_DIR)/route_eco.log; exit 1; }
+	$(call save_top_stage,5_route,5_route,route_eco)
+	grep -h '^route ECO' $(TOP_DIR)/route_eco.log
+
+.PHONY: top-route-eco
+top-route-eco: $(TOP_DIR)/route_eco/ppe.odb
+
 # final database, netlist, parasitics and GDS
-$(eval $(call top_stamp,final,$(TOP_DIR)/route/ppe.odb $(TOP_TILE_GDS),$(TOP_FLOW)))
+$(eval $(call top_stamp,final,$(TOP_DIR)/route_eco/ppe.odb $(TOP_TILE_GDS),$(TOP_FLOW)))
 
 # The typical view is not read by the flow, only by sign-off, so it is made here.
-$(TOP_DIR)/final/ppe.gds: $(TOP_DIR)/stamps/final.sha1 $(TOP_DIR)/route/ppe.odb $(TOP_VIEWS)/ppe_tile_tt.lib
+$(TOP_DIR)/final/ppe.gds: $(TOP_DIR)/stamps/final.sha1 $(TOP_DIR)/route_eco/ppe.odb $(TOP_VIEWS)/ppe_tile_tt.lib
 	rm -rf $(TOP_DIR)/final
 	$(TOP_FLOW_CALL) do-finish do-gds > $(TOP_DIR)/final.log 2>&1 || { tail -30 $(TOP_DIR)/final.log; exit 1; }
 	mkdir -p $(TOP_DIR)/final
