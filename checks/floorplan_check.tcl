@@ -507,10 +507,9 @@ if {$level eq "top"} {
       }
       set wire [$net getWire]
       if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      # This OpenROAD returns the wire's bounds as an optional box that Tcl cannot open, so the
-      # bounds serve only where they are a plain box.
-      set bounds [$wire getBBox]
-      if {![catch {box_um $bounds} wire_box] && ![overlaps $wire_box $keepout]} continue
+      # Every routed net is decoded whole (about 40 s for the routed top). This OpenROAD returns a
+      # wire's bounds as an optional box that Tcl cannot open, and asking for it took about 50 ms
+      # a net, so that the scan of the routed top ran for over an hour.
       foreach {layer box} [wire_shapes $wire] {
         if {$layer in $low_layers && [overlaps $box $keepout]} {
           lappend shapes [$net getName]
