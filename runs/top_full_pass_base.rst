@@ -220,3 +220,60 @@ the 34 VDD M8 straps, and the check fails at 28%.
 Sign-off's DRC of the top runs in 392 windows. Two hours into the run, at six jobs beside the other
 checks, 119 were done, so this run cannot reach the top's DRC verdict in its time. The next run
 should give DRC its own run at more jobs, once the rest passes.
+
+Trials on the third layout
+--------------------------
+
+Verdict output registers beside their pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's timing at SS on the third layout puts the registers of ``u_vout_fifo.out_data`` in the
+channel below the tiles and the one between them, at x 200 to 505 um and up to 350 um from their
+pins on the east edge. Both of their port paths then cross the die: ``vout_ready`` arrives through
+eight buffers and four gates (-47.6 ps), and the worst path out to a ``vout_header`` pin runs
+through seven buffers and has 12.5 ps to spare. A trial (branch ``trial/vout-east-column``) fixed
+each of the 561 registers before global placement on a free site in the east column, in the row of
+its own pin, and added a buffer on each input port that port buffering had left out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Third layout
+     - Trial
+   * - placed, SS, ideal clocks: setup TNS
+     - -189,872 ps, 1,070 endpoints
+     - -8,155 ps, 77 endpoints
+   * - after the clock tree and repair: worst path (router's estimate)
+     - -119.9 ps, ``vout_ready``
+     - -30.3 ps, a reset synchronizer to ``desc_ready``
+   * - global route: overflow after the congestion rounds
+     - 559 tracks on 553 gcell edges
+     - about 48,000 tracks on 32,500 edges, still falling slowly after 20 rounds
+   * - hold buffers added at global route
+     - 13,175
+     - 5,043
+
+The run was stopped at global routing. Its congestion report puts the overflow in the channel
+between the tile rows (y 174 to 185 um), from x 200 to 480 um. With the output registers fixed at
+the east edge, placement pulled the verdict stage (``u_verdict``, 1,536 flops) and the FIFO's
+store (3,366 flops) after them into the east column (median x 488 to 522 um, against 219 to 339 um
+in the third layout), so the word from the exit stage in the west column (``u_exit.out_ctx``,
+median x 155 um) crossed the die in one go. The router sent it through that 11.5 um channel, whose
+west mouth also meets the monitor keep-out; in the third layout the verdict stage and the FIFO lay
+along both the channel and the 24 um strip below the tiles, which shared the word between them.
+The register fix stays the direction for ``vout_ready``; the next trial has to keep the verdict
+stage and the store spread over both channels, for instance with a region for each in the strip
+below the tiles and in the east column's lower half.
+
+Routed ECO
+~~~~~~~~~~
+
+``flow/top/route_eco.tcl`` (a make stage between the route stage and the final database) starts
+from the routed database, buffers each input that still reaches logic directly, and repairs hold at
+a 5 ps margin with the routed wires extracted. Unchanged cells are locked while the new and resized
+ones are legalized, and only nets on those cells are routed again. On the third layout's routed
+database it added the ``csr_rst_n`` buffer, 1,410 hold buffers and 1,156 resized cells, and routed
+clean after six rounds of the detailed router; the stage took about two minutes. On the router's
+extraction the fast corner's worst hold went from +2.5 to +7.6 ps (sign-off read -2.5 ps on the
+path that the router put at +2.5) and the slow corner's setup stayed at -47.7 ps.
