@@ -44,7 +44,7 @@ step flat_timing make flat-timing REV=$rev
 step ir_top make ir-top REV=$rev
 
 # each own check once on its bad input, where it must fail
-step own_check_faults make checks-sim-faults check-floorplan-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
+step own_check_faults make checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]

@@ -211,6 +211,21 @@ check-floorplan-tile: | $(TOP_TILE_TARGET)
 	CHECK_LEVEL=tile CHECK_REV=$(TOP_REV) CHECK_DEF=$(TOP_TILE_PLACED_DEF) CHECK_LEFS="$(TOP_CHECK_LEFS)" \
 	CHECK_SETTINGS=flow/tile/config.mk $(TOP_CHECK)
 
+# The routed bad input is the final top with one M2 patch of a signal net moved to the middle of the
+# keep-out (186.48, 174.82 um). The check must fail, on a wire inside the keep-out.
+.PHONY: check-floorplan-routed-fault
+check-floorplan-routed-fault: $(TOP_DIR)/final/ppe.gds
+	@mkdir -p $(TOP_DIR)/fault
+	awk -v X=186480 -v Y=174820 -f tests/cases/keepout_wire.awk $(TOP_DIR)/final/ppe.def > $(TOP_DIR)/fault/keepout_wire.def
+	CHECK_LEVEL=top CHECK_DEF=$(TOP_DIR)/fault/keepout_wire.def CHECK_ROUTED=1 \
+	CHECK_LEFS="$(TOP_CHECK_LEFS) $(TOP_VIEWS)/ppe_tile.lef" \
+	CHECK_SETTINGS=flow/top/config.mk $(TOP_CHECK) > $(TOP_DIR)/fault/routed_check.log 2>&1; \
+	status=$$?; grep -E '^(FAIL|PASS) keepout' $(TOP_DIR)/fault/routed_check.log; \
+	if [ $$status -eq 0 ]; then echo "check-floorplan-routed-fault: the check passed a wire in the keep-out"; exit 1; fi; \
+	grep -q '^FAIL keepout: no wire on M1 to M7 inside' $(TOP_DIR)/fault/routed_check.log \
+	  || { echo "check-floorplan-routed-fault: the check failed, but not on the keep-out's wires"; exit 1; }; \
+	echo "check-floorplan-routed-fault: the check failed on the wire in the keep-out, as it must"
+
 # The bad input is the placed top with its keep-out moved 8 um east, 2 um from the tiles. The check
 # must fail, and on the keep-out.
 check-floorplan-fault: $(TOP_VIEWS)/ppe_tile.lef
