@@ -221,6 +221,53 @@ Sign-off's DRC of the top runs in 392 windows. Two hours into the run, at six jo
 checks, 119 were done, so this run cannot reach the top's DRC verdict in its time. The next run
 should give DRC its own run at more jobs, once the rest passes.
 
+Third layout, second make signoff
+---------------------------------
+
+``make signoff`` ran again on commit 15b7721, which changed only the script: the top's sign-off at
+12 jobs, and the own IR check and its bad input among the own checks. The layouts were not built
+again (the stages' inputs were unchanged), so the figures are those of the third layout.
+
+- The tile's sign-off gave ``SIGNOFF PASS`` (27 checks, 1,642 s).
+- The top's sign-off was killed by the kernel's out-of-memory handler at 1,358 s, while a second
+  sign-off run (the timing of the routed ECO trial below) ran beside it on the same machine. By
+  then lock, design, bench, size, structure, coverage, placement, crossings, grid, equiv and macros
+  had given their verdicts, the same as below. It was started again alone, with the same command at
+  ten jobs (``build/signoff-log/base-signoff_top-rerun.log``). TOP_RERUN_STATE
+- The own checks ran after the first, killed, attempt:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift
+     - pass: 8 chains in the tile, 9 at the top (6,481 to 6,482 flops through the four tiles; 500 in
+       the ``csr_clk`` chain), every bit as expected
+   * - four-state reset
+     - pass at both levels
+   * - floorplan
+     - the placed levels pass; the routed top's check was stopped after 68 minutes. Its keep-out
+       scan asked each routed net for its bounds, which cost about 50 ms a net in this OpenROAD.
+       Decoding every net instead (commit 95dea41) takes the check to 3 minutes, and the routed top
+       then meets every target (9 complete chains, no wire on M1 to M7 inside the keep-out)
+   * - Vt mix
+     - pass: SLVT 3.1% of the tile's cells, 16.2% of the top's; clock tree cells and gates all LVT
+   * - clock arrival at SS
+     - top registers: insertion 379.8 to 454.6 ps (mean 405.7), spread 74.7 ps; memories 91.4 ps;
+       tile clock pins 181.8 to 185.9 ps; ``csr_clk`` 11.6 ps. No limit is set by the plan
+   * - flat timing on sign-off's parasitics
+     - fail: setup at SS -48.9 ps (347 endpoints, ``vout_ready``); across a tile's edge -22.8 ps
+       (``u_tile3`` ``r7_meta[23]`` to ``u_inflight.link_valid[47]``), a miss that the top's
+       timing with the tile's view does not show; hold at FF -2.4 ps (the recirculation memory
+       path). TT and the shift mode pass
+   * - IR drop from the bumps
+     - not run: the check reads the sign-off power check's instance list, which the restarted top
+       run had not yet written (the same for its bad input)
+   * - bad inputs
+     - scan shift, four-state reset, floorplan, Vt mix, clock arrival and flat timing each fail on
+       theirs, as they must
+
 Trials on the third layout
 --------------------------
 
@@ -277,3 +324,12 @@ database it added the ``csr_rst_n`` buffer, 1,410 hold buffers and 1,156 resized
 clean after six rounds of the detailed router; the stage took about two minutes. On the router's
 extraction the fast corner's worst hold went from +2.5 to +7.6 ps (sign-off read -2.5 ps on the
 path that the router put at +2.5) and the slow corner's setup stayed at -47.7 ps.
+
+The sign-off command was then run on the ECO'd layout (``-D rev=eco``, with the final database,
+netlist, DEF and GDS of the trial, ``--only`` placement, parasitics, slack, electrical, routing,
+clocks and macros, at three jobs). Placement, parasitics, routing (6 of 6) and macros passed, and
+electrical passed every item (its one failure was the pending row for ``csr_rst_n``, which nothing
+failed under). Slack: hold met in every mode at every corner, worst +6.7 ps at FF; setup at SS
+-47.7 ps, the same 335 ``vout_ready`` endpoints. The clocks check had not ended when the run was
+stopped: beside the top's ``make signoff`` run, the two runs had taken the machine's memory, and
+the kernel had killed the other one.

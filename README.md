@@ -18,33 +18,56 @@ west and east columns.
 
 Both levels of the `base` revision are routed to GDS. The RTL is frozen and the tile outline is
 fixed at 123.714 x 150.120 um (record "Stage tile: first full pass"). **The tile is signed off;
-the top is not.** Figures come from the runs named in the table (records in `runs/`). The latest
-`make signoff` ran on commit 791e985; its top run had not ended when these figures were written,
-and its DRC (119 of 392 windows after two hours) and mutants are still to come; DRC will not end within this run's time. Gate-level simulation of both top netlists passes (24 runs).
+the top is not.** Figures come from the runs named in the table (records in `runs/`).
+
+The latest `make signoff` ran on commit 15b7721 (the third layout, the same as commit 791e985's).
+The tile's sign-off passed. The top's sign-off was killed by the kernel's out-of-memory handler
+when a second sign-off run was started beside it, and was started again alone with the same
+command; TOP_STATUS The own checks ran: scan shift, four-state reset, Vt mix and clock arrival
+pass at both levels, flat timing fails (below), and each fails on its bad input. The floorplan
+check of the routed top was stopped after 68 minutes in that run; with its keep-out scan fixed
+(commit 95dea41) it meets every target on the same layout in 3 minutes. The own IR check could
+not read its inputs in that run (the restarted top run had not yet written them).
+
+Since that run, commit 94cff59 adds a routed ECO stage to the top's flow (input port buffers, hold
+repair on the extracted wires). Run on the third layout and checked by the sign-off command
+(`--only` placement, parasitics, slack, electrical, routing and macros; its clocks check was
+stopped unfinished), it mends the `csr_rst_n` port buffer and the hold miss
+(+6.7 ps at FF), and routes clean; the next `make signoff` includes it. A trial that fixes the
+verdict output registers beside their pins cut the `vout_ready` miss at placement but overflowed
+global routing; both trials are in the record "Top: first full pass".
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit 791e985 (also 0c11df4, 41b6d0b) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit 15b7721 (also 0c11df4, 41b6d0b, 791e985) |
 | Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (FF) | `tile_full_pass_base` |
-| Top timing at SS | 0.840 ns | setup -47.6 ps, 335 endpoints, `vout_ready` into the output register (open) | `make signoff`, commit 791e985 |
-| Top hold at FF | met | -2.5 ps on one path into a recirculation memory (open) | `make signoff`, commit 791e985 |
-| Top clocks, crossings, equivalence, LVS | pass | pass | `make signoff`, commit 791e985 |
-| Top IR drop | 2% per rail | sign-off 6.29% VDD / 7.80% VSS at the tiles' pin midpoints; own check with the tile current spread along its pins 2.83% / 2.86%, at the recirculation memories (open) | `make ir-top` on the layout of commit 791e985 |
+| Top timing at SS | 0.840 ns | setup -47.6 ps, 335 endpoints, `vout_ready` into the output register (open) | `make signoff`, commit 15b7721 |
+| Top hold at FF | met | -2.5 ps on one path into a recirculation memory (open); +6.7 ps with the routed ECO | `make signoff`, commit 15b7721; ECO trial, sign-off timing run |
+| Top port buffers | every digital port | `csr_rst_n` has none (open); mended by the routed ECO | `make signoff`, commit 15b7721; ECO trial |
+| Top clocks, crossings, equivalence, LVS, gate-level simulation | pass | pass | `make signoff`, commit 15b7721 |
+| Top DRC | pass | not reached (open) | `make signoff`, commit 15b7721 |
+| Flat timing across the hierarchy | met | SS setup -48.9 ps (`vout_ready`), -22.8 ps across tile 3's edge; FF hold -2.4 ps (open) | own check, `make signoff`, commit 15b7721 |
+| Top IR drop | 2% per rail | sign-off 6.29% VDD / 7.80% VSS at the tiles' pin midpoints; own check with the tile current spread along its pins 2.83% / 2.86%, at the recirculation memories (open) | sign-off of commit 791e985; `make ir-top` on the same layout |
 | Tile IR drop | 1% | 0.41% | `tile_full_pass_base` |
 | Workload rate | at least 595 Mpps | 595.4 Mpps | sign-off bench check |
 | Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
 | Tile utilization, final / base | 47% / about 44% | 47.0% / 46.1% at placement | `tile_full_pass_base` |
 | Top outline | near 1.6:1 | 559.44 x 349.65 um (1.60:1) | floorplan check |
-| Channels between tiles | at most 12 um | under 12 um (floorplan check) | floorplan check |
-| SLVT share | at most 35% | tile 3.1%, top 17.2% | Vt check, commit 41b6d0b |
-| Top size, own cells | 16,000 (estimate) | 56,199 (open, see the specification's Size) | top sign-off size check, commit 791e985 |
-| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels | own checks, commit 41b6d0b |
+| Channels between tiles | at most 12 um | 11.50 um | floorplan check, routed top, commit 95dea41 on the third layout |
+| SLVT share | at most 35% | tile 3.1%, top 16.2%; clock trees all LVT | Vt check, `make signoff`, commit 15b7721 |
+| Top clock arrival at SS | no limit set | registers 379.8 to 454.6 ps, spread 74.7 ps; tile clock pins within 4.1 ps | own check, `make signoff`, commit 15b7721 |
+| Top size, own cells | 16,000 (estimate) | 56,199 (open, see the specification's Size) | top sign-off size check, commit 15b7721 |
+| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, commit 15b7721 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels (9 top chains through the four tiles) | own checks, `make signoff`, commit 15b7721 |
 | Decap | in the top's spare area | the fill uses the kit's decap cells in every gap (about 316,000 in the first layout) | layout |
 
 Open items, with their figures, are listed in `signoff/pending`. The top's IR drop is judged by
 an own check beside the sign-off's, because the sign-off solver sinks a tile's current at the
-middle of each supply pin; the record "Top: first full pass" shows both.
+middle of each supply pin; the record "Top: first full pass" shows both. Known weaknesses of the
+own checks: the floorplan check's keep-out scan reads the routed nets' wire paths and leaves their
+patch rectangles out (a moved patch passed it; a moved segment fails it); flat timing reads the
+tiles flat, and shows a miss across tile 3's edge that the top's sign-off, which times the tile by
+its view, does not.
 
 ## Using the repository
 
@@ -59,7 +82,7 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make top-place top-timing` | the top's synthesis, tile views, floorplan and placement, placed timing |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make final-tile top-final` | both levels to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing) and their failing cases |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, IR drop) and their failing cases |
 | `make ir-top ir-fault` | the own static drop check of the top from the bumps, with the tile current spread along its pins, and its failing case |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
