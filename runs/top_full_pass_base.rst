@@ -233,7 +233,14 @@ again (the stages' inputs were unchanged), so the figures are those of the third
   sign-off run (the timing of the routed ECO trial below) ran beside it on the same machine. By
   then lock, design, bench, size, structure, coverage, placement, crossings, grid, equiv and macros
   had given their verdicts, the same as below. It was started again alone, with the same command at
-  ten jobs (``build/signoff-log/base-signoff_top-rerun.log``). TOP_RERUN_STATE
+  ten jobs (``build/signoff-log/base-signoff_top-rerun.log``), and reached its verdict after
+  7,854 s: ``SIGNOFF FAIL``, 23 checks passed. DRC passed on 392 of the die's 1,960 windows, with
+  363,042 markers in the 16 rules that stock blocks break too, not judged. Its only failures,
+  in DRC, levels and record, are the pending rows that nothing failed under any more; they are
+  removed. Open: size (56,199 cells), IR drop (6.29% VDD, 7.80% VSS), slack (setup at SS
+  -47.6 ps, 335 endpoints, ``vout_ready``; hold at FF -2.5 ps) and electrical (``csr_rst_n``).
+  Gate-level simulation (24 runs), mutants, LVS, routing, clocks and the rest passed. Mutant 25
+  survived, and is equivalent (verification plan, Mutants).
 - The own checks ran after the first, killed, attempt:
 
 .. list-table::
@@ -262,8 +269,9 @@ again (the stages' inputs were unchanged), so the figures are those of the third
        timing with the tile's view does not show; hold at FF -2.4 ps (the recirculation memory
        path). TT and the shift mode pass
    * - IR drop from the bumps
-     - not run: the check reads the sign-off power check's instance list, which the restarted top
-       run had not yet written (the same for its bad input)
+     - not run in the script: the check reads the sign-off power check's instance list, which the
+       restarted top run had not yet written. Run after it on the same files: 2.83% VDD, 2.86%
+       VSS (6.07% and 7.41% with the tile pins whole); the bad input fails at 28.06%
    * - bad inputs
      - scan shift, four-state reset, floorplan, Vt mix, clock arrival and flat timing each fail on
        theirs, as they must
