@@ -46,14 +46,14 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 
 # scan
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 
 # routing layers: signals to M7, M8 and M9 for power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# placement
-export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/optimize.tcl
+# placement: repair settings, then the verdict output array and its word registers fixed, then
+# the scan chains stitched by location (the first global placement gives the other flops theirs)
+export PRE_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place_pre.tcl
 export PLACE_DENSITY = 0.75
 export SKIP_REPORT_METRICS = 1
 

@@ -60,19 +60,34 @@ proc clock_port {inst} {
   return ""
 }
 
-# Cuts the flops into stripes of equal count from west to east; each runs north through its west
-# half and back south through its east half.
+# One serpentine through columns of equal width from west to east, north through one column and
+# south through the next, cut into chains of equal count. Stripes of equal count instead grew
+# wide where flops are few, and their chains then zigzagged across the channels (a trial with the
+# verdict output array fixed in the east column: some 700 scan wires crossing one point of the
+# strip below the tiles at global routing).
+set ::scan_column_width 10.0
 proc serpentine {flops count} {
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
-  set stripes {}
-  for {set stripe 0} {$stripe < $count} {incr stripe} {
-    set part [lrange $flops [expr {$stripe * $total / $count}] [expr {($stripe + 1) * $total / $count - 1}]]
-    set half [expr {[llength $part] / 2}]
-    lappend stripes [concat [lsort -integer -index 1 [lrange $part 0 [expr {$half - 1}]]] \
-                            [lsort -integer -decreasing -index 1 [lrange $part $half end]]]
+  set width [expr {round($::scan_column_width * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set columns {}
+  foreach flop $flops {
+    dict lappend columns [expr {[lindex $flop 0] / $width}] $flop
   }
-  return $stripes
+  set order {}
+  set north 1
+  foreach column [lsort -integer [dict keys $columns]] {
+    if {$north} {
+      lappend order {*}[lsort -integer -index 1 [dict get $columns $column]]
+    } else {
+      lappend order {*}[lsort -integer -decreasing -index 1 [dict get $columns $column]]
+    }
+    set north [expr {!$north}]
+  }
+  set total [llength $order]
+  set chains {}
+  for {set chain 0} {$chain < $count} {incr chain} {
+    lappend chains [lrange $order [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+  }
+  return $chains
 }
 
 proc stitch {previous order} {

@@ -19,7 +19,7 @@ include tools/top_flow.mk
 
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 TOP_LIB_DIR = $(TOP_PLATFORM)/lib/NLDM
-TOP_FLOW_FILES = flow/top/config.mk flow/common/tracks.tcl $(foreach hook,outline pins macros keepout pdn scan_swap scan_stitch optimize layer_rc write_def,flow/top/$(hook).tcl)
+TOP_FLOW_FILES = flow/top/config.mk flow/common/tracks.tcl $(foreach hook,outline pins macros keepout pdn scan_swap scan_stitch global_place_pre vout_array optimize layer_rc write_def,flow/top/$(hook).tcl)
 TOP_SDC = constraints/ppe_func.sdc constraints/ppe_shift.sdc constraints/ppe_flow.sdc
 
 # Stamps: each holds the hash of a stage's inputs and settings, and is rewritten only when that
