@@ -6,14 +6,50 @@ add_global_connection -net {VSS} -inst_pattern {.*} -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
+# M7 straps: the drop solver sinks a tile's current at the middle of each of its M6 supply pins,
+# which is the tiles' centre line, so a VDD and a VSS strap pair straddles the centre line of each
+# tile column, 0.1 um apart. The pitch is the one near 10.4 um that divides the distance between
+# the two columns' centre lines. With 0.544 um straps at a 10.8 um pitch, whose nearest pair stood
+# 2.6 um off one column's centre line, sign-off read 6.29% VDD and 7.80% VSS at the tiles.
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set tile_centres {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ppe_tile"} continue
+  set box [$inst getBBox]
+  lappend tile_centres [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+# the tiles of one column, whose centres differ by a few nanometres of site snapping, as one
+set centres {}
+foreach centre [lsort -integer $tile_centres] {
+  if {[llength $centres] && $centre - [lindex $centres end 0] < $um} {
+    lset centres end [concat [lindex $centres end] $centre]
+  } else {
+    lappend centres [list $centre]
+  }
+}
+set centres [lmap column $centres {expr {([tcl::mathop::+ {*}$column]) / [llength $column]}}]
+if {[llength $centres] != 2} {
+  utl::error FLW 970 "expected two tile columns, found [llength $centres]"
+}
+set m7_width 0.544
+set m7_spacing 0.1
+set column_distance [expr {([lindex $centres 1] - [lindex $centres 0]) / double($um)}]
+set m7_pitch [expr {$column_distance / round($column_distance / 5.2)}]
+set vdd_centre [expr {[lindex $centres 0] / double($um) - ($m7_width + $m7_spacing) / 2.0}]
+set m7_offset [expr {fmod($vdd_centre - [[$block getCoreArea] xMin] / double($um), $m7_pitch)}]
+set m7_pitch [format %.3f $m7_pitch]
+set m7_offset [format %.3f $m7_offset]
+utl::info FLW 971 "M7 straps: pitch $m7_pitch um, offset $m7_offset um, VDD and VSS pair across x [format %.3f [expr {[lindex $centres 0] / double($um)}]] and [format %.3f [expr {[lindex $centres 1] / double($um)}]] um"
+
 # core grid
 define_pdn_grid -name {top} -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid {top} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} -followpins
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
-add_pdn_stripe -grid {top} -layer {M7} -width {0.544} -spacing {0.8} -pitch {10.8} -offset {2.0}
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {3.4} -pitch {10.0} -offset {2.5}
+add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.0} -pitch {5.2} -offset {2.5}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {3.4} -pitch {10.0} -offset {2.5}
 
 # V6 and V8 cuts at the stock pitch break the via spacing rules, hence the wider cut pitches.
@@ -31,3 +67,7 @@ add_pdn_connect -grid {tiles} -layers {M6 M7} -cut_pitch {0.078}
 # recirculation memories: M5 straps onto their M4 supply pins
 define_pdn_grid -name {memories} -voltage_domains {CORE} -macro -cells {fakeregfile_64x64} -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid {memories} -layers {M4 M5}
+# Straps of their own over the memories, at a quarter of the core grid's M5 pitch: with the core
+# grid's alone, the own IR check read 2.83% at the recirculation memories.
+add_pdn_stripe -grid {memories} -layer {M5} -width {0.312} -spacing {0.24} -pitch {1.44} -offset {0.2}
+add_pdn_connect -grid {memories} -layers {M5 M6}

@@ -28,8 +28,9 @@ proc extracted_slacks {label} {
   write_spef $spef
   read_spef $spef
   foreach corner {slow fast} {
+    # worst_slack gives the time in the SDC's unit, ps
     puts [format "route ECO %s, extracted, corner %s: setup worst %.1f ps, hold worst %.1f ps" $label $corner \
-      [sta::time_sta_ui [worst_slack -corner $corner -max]] [sta::time_sta_ui [worst_slack -corner $corner -min]]]
+      [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]
   }
 }
 

@@ -31,8 +31,7 @@ set bit_width 7
 # tile rows. The upper third of the bits by pin height takes the channel between the rows, the
 # rest the strip below the tiles.
 set word_stages {
-  u_verdict.out_ {south {222.0 2.0 262.0 22.5} middle {222.0 174.4 262.0 185.3}}
-  crossing_      {south {330.0 2.0 370.0 22.5} middle {330.0 174.4 370.0 185.3}}
+  crossing_ {south {330.0 2.0 370.0 22.5} middle {330.0 174.4 370.0 185.3}}
 }
 set stage_pitch 8.0
 set middle_share [expr {1.0 / 3.0}]
