@@ -7,10 +7,11 @@ global_connect
 set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # M7 straps: the drop solver sinks a tile's current at the middle of each of its M6 supply pins,
-# which is the tiles' centre line, so a VDD and a VSS strap pair straddles the centre line of each
-# tile column, 0.1 um apart. The pitch is the one near 10.4 um that divides the distance between
-# the two columns' centre lines. With 0.544 um straps at a 10.8 um pitch, whose nearest pair stood
-# 2.6 um off one column's centre line, sign-off read 6.29% VDD and 7.80% VSS at the tiles.
+# which is the tiles' centre line, so a VDD and a VSS strap straddle the centre line of each tile
+# column, 0.1 um apart. The pitch is the one near 5.2 um that divides the distance between the two
+# columns' centre lines. The straps stay 0.544 um wide, the widest in the technology's width table
+# for M7. With 0.544 um straps at a 10.8 um pitch, whose nearest pair stood 2.6 um off one column's
+# centre line, sign-off read 6.29% VDD and 7.80% VSS at the tiles.
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
 set tile_centres {}
@@ -49,6 +50,7 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
+# M8 at twice the first density; 1.6 um wires need 1.0 um between them.
 add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.0} -pitch {5.2} -offset {2.5}
 add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {3.4} -pitch {10.0} -offset {2.5}
 

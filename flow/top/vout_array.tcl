@@ -10,11 +10,13 @@
 # This step runs before global placement, when the pins are placed. For each bit of the verdict
 # word it puts the output register and the six store entries of that bit in one row of the east
 # column, the row nearest the vout pin that the register drives, the output register nearest the
-# edge. The verdict stage's output register goes to the west end of the two channels that run
-# east under and between the tile rows, and the crossing register to their middle, so that the
-# verdict stage stays by the exit in the west column and the word runs east once, split between
-# the two channels. All of these registers are fixed; the logic between them is left to the
-# placer. The step fails if a register is missing or finds no site.
+# edge. The crossing register, the stage between the verdict stage and the store, goes to the
+# middle of the two channels that run east under and between the tile rows, the upper third of
+# the bits by pin height to the channel between the rows, so that the word runs east once, split
+# between the two. All of these registers are fixed; the verdict stage and the logic between the
+# registers are left to the placer. (Fixing the verdict stage's output register too, at the
+# channels' west end, made its checksum result reach bits in both channels: trial e of the record
+# "Top: first full pass", -183.9 ps.) The step fails if a register is missing or finds no site.
 
 set block [ord::get_db_block]
 set um [$block getDbUnitsPerMicron]
@@ -26,10 +28,9 @@ set edge_gap [um 4.0]
 set slot_pitch [um 4.0]
 set slots_per_row 14
 set bit_width 7
-# The verdict stage's output register and the crossing register, each in a block (um: x1 y1 x2
-# y2) at the west end and in the middle of the two channels that run east under and between the
-# tile rows. The upper third of the bits by pin height takes the channel between the rows, the
-# rest the strip below the tiles.
+# Word registers fixed in blocks (um: x1 y1 x2 y2) of the two channels under and between the tile
+# rows, by flop name prefix. The upper third of the bits by pin height takes the channel between
+# the rows, the rest the strip below the tiles.
 set word_stages {
   crossing_ {south {330.0 2.0 370.0 22.5} middle {330.0 174.4 370.0 185.3}}
 }
