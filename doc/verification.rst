@@ -356,8 +356,9 @@ in-flight table's logic for each entry, so four of them act on a single entry.
      - Equivalent. The microcode memory has one port, and its address is ``r1_meta``'s address
        field for writes, read-backs and packet fetches alike (``rtl/ppe_tile.sv``), so the words
        are stored in another order and read back unchanged. Reported as a survivor in the top's
-       sign-off run of commit 15b7721; the run of commit 791e985 noted a mutant 25 as set aside by
-       the check's rule for RAM pins and the order of words, and redrawn
+       sign-off run of commit 15b7721; the runs of commits 791e985 and 9330d99 noted a mutant 25 as
+       set aside by the check's rule for RAM pins and the order of words, and redrawn. The run of
+       commit 9330d99 reported the same survivors as above otherwise (6, 16, 29, 104, 106)
 
 Entries 35 to 47 of the in-flight table are never allocated. A new packet, fresh or held, is granted
 only in a cycle in which the recirculation queue's candidate register is empty, and it takes the

@@ -14,3 +14,6 @@ tile_routing_trial_f,tile,base,detailed route (trial),-,-,-,72 (global route tra
 tile_placement_base_trials,tile,base,detailed placement,0.0,0.0,12.1,-,-,4382,runs/tile_placement_base.rst
 tile_full_pass_base,tile,base,sign-off (routed),+58.6 (SS),0.0,+5.2 (FF),19 (global route tracks),0,4936,runs/tile_full_pass_base.rst
 top_full_pass_base_second,top,base,sign-off (timing only),-53.0 (SS),-2527,+1.6,-,0 (router),-,runs/top_full_pass_base.rst
+top_full_pass_base_third,top,base,sign-off (make signoff 9330d99),-47.7 (SS),-7282,+6.7 (FF),-,pass (392 windows),17161,runs/top_full_pass_base.rst
+top_trial_vout_array_e,top,base,final (router extraction),-183.9 (SS),-567.5,+6.2 (FF),1468 (global route tracks),0 (router),-,runs/top_full_pass_base.rst
+top_trial_vout_array_i,top,base,final (router extraction),+15.5 (SS),0.0,+7.0 (FF),851 (global route tracks),0 (router),-,runs/top_full_pass_base.rst

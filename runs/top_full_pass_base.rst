@@ -276,6 +276,68 @@ again (the stages' inputs were unchanged), so the figures are those of the third
      - scan shift, four-state reset, floorplan, Vt mix, clock arrival and flat timing each fail on
        theirs, as they must
 
+Third layout with the routed ECO: third and fourth make signoff
+----------------------------------------------------------------
+
+Commit 9330d99 adds the routed ECO stage to the top's flow (and drops the pending rows that it
+mends). ``make signoff`` rebuilt the top from the route stage on (route ECO and final, 177 s; the
+tile and the earlier top stages were unchanged) and ran every sign-off step.
+
+- The first of these runs lost the top's sign-off to the kernel's out-of-memory handler after
+  2,041 s: the power grid experiments below (each solver run some 5 GB) and a top trial ran beside
+  it. The tile passed, and the own checks after it ran on the same files as below.
+- The second (``build/signoff-log/base-signoff_top.log``) ran with the same commit and command. The
+  tile's sign-off gave ``SIGNOFF PASS`` (27 checks, 1,439 s). The top's gave ``SIGNOFF FAIL`` after
+  6,819 s, 22 checks passed:
+
+  - **sdc, exceptions, clocks and constrained: ERROR.** All four read one timing audit of the
+    whole top, which had not finished after the 60 minutes that the command gives a tool. In the
+    earlier runs it finished alone; here the trials below ran beside it, and the machine was at
+    times over its 15 cores. The project's sign-off configuration now triples the time-outs
+    (``patience = 3``), and the four checks were run again alone on the same layout (below).
+  - **electrical passes** (13 of 13): ``csr_rst_n`` has its port buffer.
+  - **slack is open**: setup at SS -47.7 ps on 335 endpoints, ``vout_ready`` into the output
+    register, as before; hold is met, worst +6.7 ps at FF (it was -2.5 ps).
+  - **size** (56,199 cells) and **ir** (6.29% VDD, 7.80% VSS at the tiles' centre lines) are
+    open as before.
+  - DRC passed on 392 windows (363,079 markers in the 16 rules that stock blocks break too, not
+    judged). LVS, gate-level simulation (24 runs), routing, power, macros, equivalence, crossings
+    and the rest passed. Mutants passed; survivors 6, 16, 29, 104 and 106 are those that the
+    verification plan explains, and mutant 25 was set aside by the check's rule for RAM pins and
+    redrawn.
+
+- The four checks of the timing audit, run again alone on the same layout with the tripled
+  time-outs (``signoff run signoff/ppe.toml --only sdc,exceptions,clocks,constrained -j 4``,
+  ``build/signoff-audit-run6.log``): exceptions (3 items), constrained (19), clocks (16) and sdc (23) all pass, after 4,629 s, the audit alone taking about 58 minutes
+- The own checks, all in the same ``make signoff`` run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift
+     - pass at both levels (8 chains in the tile, 9 at the top)
+   * - four-state reset
+     - pass at both levels
+   * - floorplan
+     - pass at both levels; the routed top meets every target (outline 1.60:1, channels 11.496 to
+       11.502 um, keep-out 10.05 um from the nearest tile with no cell, row or M1 to M7 wire in it,
+       9 complete scan chains, pins on their edges)
+   * - Vt mix
+     - pass: SLVT 3.1% of the tile's cells, 16.0% of the top's; clock tree cells and gates all LVT
+   * - clock arrival at SS
+     - top registers 379.9 to 454.6 ps (mean 405.8), spread 74.7 ps; memories 421.4 to 512.8 ps;
+       tile clock pins 181.8 to 185.9 ps; ``csr_clk`` registers 11.6 ps. No limit is set by the plan
+   * - flat timing on sign-off's parasitics
+     - fail: setup at SS -52.1 ps (361 endpoints, ``vout_ready``); across a tile's edge -22.2 ps
+       (``u_tile3`` ``r7_meta[23]`` to ``u_inflight.link_valid[47]``). Hold is met in both modes at
+       every corner (worst +5.2 ps at FF), and TT, FF and the shift mode meet setup
+   * - IR drop from the bumps
+     - fail: 2.83% VDD, 2.86% VSS, worst at the recirculation memories (6.07% and 7.41% with the tile pins whole); 2,816 s
+   * - bad inputs
+     - scan shift, four-state reset, floorplan (placed and routed), Vt mix, clock arrival, flat timing and IR drop each fail on theirs, as they must (the IR check at 28.06% with the M8 straps of VDD cut)
+
 Trials on the third layout
 --------------------------
 
@@ -341,3 +403,139 @@ failed under). Slack: hold met in every mode at every corner, worst +6.7 ps at F
 -47.7 ps, the same 335 ``vout_ready`` endpoints. The clocks check had not ended when the run was
 stopped: beside the top's ``make signoff`` run, the two runs had taken the machine's memory, and
 the kernel had killed the other one.
+
+Verdict output array and scan stitching
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second series of trials (branch ``trial/vout-array``) fixed the verdict FIFO as an array in the
+east column: for each bit of the 561-bit verdict word, its output register and its six store
+entries in the row of the bit's vout pin, the output register nearest the edge
+(``flow/top/vout_array.tcl``, before global placement). Each placement was judged by a global
+routing of the placed database alone (``tools/trials/route_probe.tcl``, 30 congestion rounds, no
+repair); on the third layout's placement that probe leaves 2,003 tracks of overflow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Also fixed
+     - Probe overflow (tracks)
+   * - a
+     - crossing register in the strip below the tiles, x 330 to 468 um
+     - 77,617 (stopped at round 8); the full flow's global route: 64,075
+   * - b
+     - crossing register at the west end of both channels, split by pin height
+     - 226,868
+   * - c
+     - verdict output register at the west end, crossing register in the middle of both channels
+     - 314,079
+   * - d
+     - as c, scan chains through 10 um columns
+     - 219,444
+   * - e
+     - as d, scan chains stitched after the fixing
+     - 1,708
+   * - f
+     - crossing register in the middle of both channels, the verdict stage free
+     - 1,942
+   * - g
+     - nothing else
+     - 3,965
+
+Tracing the nets that crossed one point of the strip below the tiles in trial c (x 395 um) through
+their buffers found 1,298 nets, of which about 700 were scan connections between the store, the
+crossing register and the verdict stage. The scan chains are stitched by location after the first
+global placement, which ran before the array was fixed: the chains followed the flops' first
+positions and then crossed the die each time a fixed flop was met. Stitching after the fixing
+(trial e) removed nearly all of that overflow. The scan stitch now also walks 10 um columns in one
+serpentine, instead of eight stripes of equal flop count that grew wide where flops are few.
+
+Trial e went through the whole flow (4 threads): after the clock tree the worst path was a
+shift-mode path from tile 3 to ``scan_out[0]`` (-17.2 ps by the router's estimate) and no
+``vout_ready`` path was among the worst; global routing left 1,468 tracks of overflow after repair,
+with the worst setup slack +16.7 ps on its estimate; detailed routing ended with no violation in
+8 minutes. On the router's extraction of the final database, setup at the slow corner was
+-183.9 ps (TNS -567.5 ps), from the verdict's checksum registers to ``u_verdict.out_header``: the
+checksum word can land in 25 positions of the header, so its result reaches bits in both
+channels' blocks, 170 um apart, and hold buffers on those long wires added some 150 ps each. Hold
+at the fast corner was +6.2 ps. Trial f therefore leaves the verdict stage free and fixes only the
+crossing register.
+
+Trial f's placement then went through the whole flow twice, each with a new power grid (below):
+
+- **Trial h**, with 1.6 um M7 straps, M8 at a 5 um pitch and 3.2 um M9: setup +16.2 ps at SS
+  and hold +9.1 ps at FF on the router's extraction of the final database, but 137 M8 spacing
+  violations between the VDD and VSS straps, which the router could not mend: 1.6 um M8 wires need
+  1.0 um between them (the technology LEF's spacing table), and the technology's width table
+  allows M7 no wider than 0.544 um.
+- **Trial i** (commit 920c767 of the branch), with the grid that keeps every width legal: after the
+  clock tree the worst path was a shift-mode path from tile 3 to ``scan_out[5]`` (-24.8 ps on the
+  router's estimate); global routing left 851 tracks of overflow after repair; detailed routing
+  ended with no violation (117 s), and the route ECO stage routed clean. On the router's extraction
+  of the final database (``load_design`` of the flow's final database with both corners' SPEF):
+  setup at SS +15.5 ps with no failing endpoint, ``vout_ready`` into the output register +40.5 ps,
+  the output register to a ``vout_header`` pin +76.2 ps; hold at FF +7.0 ps after the route ECO.
+
+These figures are the router's, not sign-off's; no sign-off run has read trial i's layout.
+
+Power grid for the drop at the tiles' centre lines
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's drop solver sinks each tile's current (104.2 mW, 149 mA) at the middle of each of its
+27 M6 supply pins a net, which is the tile's vertical centre line. The M6 pins are 0.16 um wide
+(2.4 ohm per um), and with 0.544 um M7 straps at a 10.8 um pitch the nearest VDD strap stood
+2.6 um from the centre line of the west tile column: sign-off read 6.29% VDD and 7.80% VSS there.
+The own check reproduces this reading with the tile pins whole (6.07% and 7.41%).
+
+Grid variants were built on the third layout's final database (``tools/trials/regrid.tcl``: the
+old grid and the signal wires taken out, the grid script run again) and read by the own IR check
+with its inputs from that layout's sign-off (powers of the 498,903 instances, tiles at
+104.156 mW), tile pins whole (sign-off's model) and cut into 5.4 um pieces. Figures are the worst
+tile and memory pins (``tools/trials/ir_compare.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Tiles, pins whole: VDD / VSS
+     - Memories and their clock buffers: VDD / VSS
+   * - third layout's
+     - 6.07% / 7.41%
+     - 2.82% / 2.86%
+   * - M7 pair straddling each column's centre line, 1.0 um straps at 10.401 um
+     - 2.11% / 3.37%
+     - 2.27% / 2.34%
+   * - as above, with 0.312 um M5 straps at 1.44 um over the memories
+     - 2.11% / 3.37%
+     - 1.64% / 1.58%
+   * - as above, M8 at a 5 um pitch
+     - 1.47% / 2.16%
+     - 1.34% / 1.15%
+   * - as above, M7 straps 1.6 um
+     - 1.35% / 2.02%
+     - 1.24% / 1.08%
+   * - as above, M7 straps 0.544 um
+     - 1.64% / 2.68%
+     - 1.48% / 1.28%
+   * - M7 0.544 um, M9 3.2 um wide on the same centre lines
+     - 1.42% / 2.41%
+     - 1.27% / 1.08%
+   * - M7 1.6 um, M8 at 5 um, M9 3.2 um, memory straps
+     - 1.14% / 1.77%
+     - 1.09% / 0.98%
+
+VSS is the harder rail at the north-west tile, likely because its nearest bump lies 24 um from that
+tile's centre and VDD's 15 um.
+The M7 pitch and offset come from the tile columns' centre lines (``flow/top/pdn.tcl``). On the
+third layout, sign-off read 4 to 5% more than the own check with the pins whole.
+
+Two limits of the technology then bound the choice: M7 may be at most 0.544 um wide (its width
+table), and 1.6 um M8 wires need 1.0 um between them, which trial h's grid broke. The grid of
+trial i keeps M7 at 0.544 um and halves its pitch instead (5.201 um, a VDD and VSS pair straddling
+each tile column's centre line), M8 at 1.6 um on a 5.2 um pitch, M9 as before and the memory
+straps. Rebuilt on the third layout's instances, it reads 2.00% VDD and 2.15% VSS at the tiles
+with the pins whole, 1.12% and 1.19% at the memories, and with the tile pins cut (the own check's
+model) at most 1.13% VDD and 1.19% VSS. The own check would pass on it; sign-off's model would
+still read just over 2% at the tiles, more so with its 4 to 5% above the own check's reading. Larger gains at the centre lines need more V6 cuts there than
+one 0.544 um strap takes (the cut pitch is at its minimum), for instance a few extra straps over
+each tile column's centre only.

@@ -20,49 +20,56 @@ Both levels of the `base` revision are routed to GDS. The RTL is frozen and the 
 fixed at 123.714 x 150.120 um (record "Stage tile: first full pass"). **The tile is signed off;
 the top is not.** Figures come from the runs named in the table (records in `runs/`).
 
-The latest `make signoff` ran on commit 15b7721 (the third layout, the same as commit 791e985's).
-The tile's sign-off passed. The top's sign-off was killed by the kernel's out-of-memory handler
-when a second sign-off run was started beside it, and was started again alone with the same
-command at ten jobs, and reached its verdict: `SIGNOFF FAIL`, where the only failures are three
-pending rows (DRC, levels, record) that nothing failed under any more, and the open items are size,
-IR drop, slack and the `csr_rst_n` port buffer. DRC passed on 392 of the die's 1,960 windows
-(363,042 markers in the rules that stock blocks break too are not judged). The own checks ran: scan shift, four-state reset, Vt mix and clock arrival
-pass at both levels, flat timing fails (below), and each fails on its bad input. The floorplan
-check of the routed top was stopped after 68 minutes in that run; with its keep-out scan fixed
-(commit 95dea41) it meets every target on the same layout in 3 minutes. The own IR check could
-not read its inputs in that run (the restarted top run had not yet written them); run after it on
-the same layout, it reads 2.83% and 2.86% again, and fails on its bad input at 28.06%.
+The latest `make signoff` ran on commit 9330d99: the third layout with the routed ECO stage
+(input port buffers and hold repair on the extracted wires). The tile's sign-off passed. The top's
+gave `SIGNOFF FAIL`, 22 checks passed: electrical and hold now pass, and DRC passed on 392 of the
+die's 1,960 windows (363,079 markers in the rules that stock blocks break too are not judged).
+Size, IR drop and setup (`vout_ready`) are open. Four checks (sdc, exceptions, clocks,
+constrained) ended in an error, because their timing audit ran out of its hour while trials ran
+beside it on the machine. The sign-off configuration now gives every tool three times as long,
+and the four checks were run again alone on the same layout: all four pass (exceptions, constrained, clocks and sdc, after 4,629 s). A first attempt of
+this `make signoff` lost the top's sign-off to the out-of-memory handler, again because of work
+run beside it. The own checks ran in the second attempt: scan shift, four-state reset, floorplan,
+Vt mix and clock arrival pass at both levels; flat timing fails on setup only (below); the own IR check reads 2.83% and 2.86% at the recirculation memories, and every own check fails on its bad input.
 
-Since that run, commit 94cff59 adds a routed ECO stage to the top's flow (input port buffers, hold
-repair on the extracted wires). Run on the third layout and checked by the sign-off command
-(`--only` placement, parasitics, slack, electrical, routing and macros; its clocks check was
-stopped unfinished), it mends the `csr_rst_n` port buffer and the hold miss
-(+6.7 ps at FF), and routes clean; the next `make signoff` includes it. A trial that fixes the
-verdict output registers beside their pins cut the `vout_ready` miss at placement but overflowed
-global routing; both trials are in the record "Top: first full pass".
+Since then, commit bbe8457 brings the trials of the record "Top: first full pass" into the
+top's flow; no sign-off run has read their layout yet:
+
+- The verdict FIFO is placed as an array in the east column, each bit's output register and six
+  store entries in the row of its pin, and the crossing register is fixed in the two channels.
+  The scan chains are stitched after that, through 10 um columns. They used to be stitched from
+  the first placement, and then crossed the strip below the tiles some 700 times.
+- On the router's extraction (trial i), setup at SS is met by +15.5 ps, `vout_ready` by +40.5 ps,
+  and hold at FF by +7.0 ps, with no routing violation.
+- The power grid puts a VDD and VSS M7 pair on each tile column's centre line, where sign-off's
+  solver sinks the tiles' current. It also doubles M8 and adds M5 straps over the recirculation
+  memories. Rebuilt on the third layout's instances, it reads 2.00% VDD and 2.15% VSS in
+  sign-off's model, against 6.07% and 7.41% before. In the own check's model it reads at most
+  1.19%.
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit 15b7721 (also 0c11df4, 41b6d0b, 791e985) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit 9330d99 (also 15b7721, 0c11df4, 41b6d0b, 791e985) |
 | Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (FF) | `tile_full_pass_base` |
-| Top timing at SS | 0.840 ns | setup -47.6 ps, 335 endpoints, `vout_ready` into the output register (open) | `make signoff`, commit 15b7721 |
-| Top hold at FF | met | -2.5 ps on one path into a recirculation memory (open); +6.7 ps with the routed ECO | `make signoff`, commit 15b7721; ECO trial, sign-off timing run |
-| Top port buffers | every digital port | `csr_rst_n` has none (open); mended by the routed ECO | `make signoff`, commit 15b7721; ECO trial |
-| Top clocks, crossings, equivalence, LVS, gate-level simulation, mutants, routing | pass | pass | `make signoff`, commit 15b7721 |
-| Top DRC | pass | pass, 392 windows | `make signoff`, commit 15b7721 (top step run again) |
-| Flat timing across the hierarchy | met | SS setup -48.9 ps (`vout_ready`), -22.8 ps across tile 3's edge; FF hold -2.4 ps (open) | own check, `make signoff`, commit 15b7721 |
-| Top IR drop | 2% per rail | sign-off 6.29% VDD / 7.80% VSS at the tiles' pin midpoints; own check with the tile current spread along its pins 2.83% / 2.86%, at the recirculation memories (open) | sign-off of commit 15b7721; `make ir-top` on the same layout |
+| Top timing at SS | 0.840 ns | setup -47.7 ps, 335 endpoints, `vout_ready` into the output register (open); +15.5 ps on the router's extraction with the verdict output array | `make signoff`, commit 9330d99; trial i |
+| Top hold at FF | met | +6.7 ps | `make signoff`, commit 9330d99 |
+| Top port buffers | every digital port | pass (electrical, 13 items) | `make signoff`, commit 9330d99 |
+| Top crossings, equivalence, LVS, gate-level simulation, mutants, routing, power | pass | pass | `make signoff`, commit 9330d99 |
+| Top sdc, exceptions, clocks, constrained | pass | pass (the four run again alone after the audit ran out of time in make signoff) | `make signoff`, commit 9330d99; the four run again alone |
+| Top DRC | pass | pass, 392 windows | `make signoff`, commit 9330d99 |
+| Flat timing across the hierarchy | met | SS setup -52.1 ps, 361 endpoints (`vout_ready`), -22.2 ps across tile 3's edge (open); hold met, +5.2 ps at FF | own check, `make signoff`, commit 9330d99 |
+| Top IR drop | 2% per rail | sign-off 6.29% VDD / 7.80% VSS at the tiles' centre lines; own check with the tile current spread along its pins 2.83% / 2.86%, at the recirculation memories (open). The new grid, rebuilt on the same instances: 2.00% / 2.15% and at most 1.19% | `make signoff`, commit 9330d99; grid trials |
 | Tile IR drop | 1% | 0.41% | `tile_full_pass_base` |
 | Workload rate | at least 595 Mpps | 595.4 Mpps | sign-off bench check |
 | Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
 | Tile utilization, final / base | 47% / about 44% | 47.0% / 46.1% at placement | `tile_full_pass_base` |
 | Top outline | near 1.6:1 | 559.44 x 349.65 um (1.60:1) | floorplan check |
-| Channels between tiles | at most 12 um | 11.50 um | floorplan check, routed top, commit 95dea41 on the third layout |
-| SLVT share | at most 35% | tile 3.1%, top 16.2%; clock trees all LVT | Vt check, `make signoff`, commit 15b7721 |
-| Top clock arrival at SS | no limit set | registers 379.8 to 454.6 ps, spread 74.7 ps; tile clock pins within 4.1 ps | own check, `make signoff`, commit 15b7721 |
-| Top size, own cells | 16,000 (estimate) | 56,199 (open, see the specification's Size) | top sign-off size check, commit 15b7721 |
-| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, commit 15b7721 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels (9 top chains through the four tiles) | own checks, `make signoff`, commit 15b7721 |
+| Channels between tiles | at most 12 um | 11.50 um | floorplan check, routed top, `make signoff`, commit 9330d99 |
+| SLVT share | at most 35% | tile 3.1%, top 16.0%; clock trees all LVT | Vt check, `make signoff`, commit 9330d99 |
+| Top clock arrival at SS | no limit set | registers 379.9 to 454.6 ps, spread 74.7 ps; tile clock pins within 4.1 ps | own check, `make signoff`, commit 9330d99 |
+| Top size, own cells | 16,000 (estimate) | 56,199 (open, see the specification's Size) | top sign-off size check, commit 9330d99 |
+| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, commit 9330d99 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels (9 top chains through the four tiles) | own checks, `make signoff`, commit 9330d99 |
 | Decap | in the top's spare area | the fill uses the kit's decap cells in every gap (about 316,000 in the first layout) | layout |
 
 Open items, with their figures, are listed in `signoff/pending`. The top's IR drop is judged by
