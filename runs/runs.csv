@@ -17,3 +17,4 @@ top_full_pass_base_second,top,base,sign-off (timing only),-53.0 (SS),-2527,+1.6,
 top_full_pass_base_third,top,base,sign-off (make signoff 9330d99),-47.7 (SS),-7282,+6.7 (FF),-,pass (392 windows),17161,runs/top_full_pass_base.rst
 top_trial_vout_array_e,top,base,final (router extraction),-183.9 (SS),-567.5,+6.2 (FF),1468 (global route tracks),0 (router),-,runs/top_full_pass_base.rst
 top_trial_vout_array_i,top,base,final (router extraction),+15.5 (SS),0.0,+7.0 (FF),851 (global route tracks),0 (router),-,runs/top_full_pass_base.rst
+top_full_pass_base_fourth,top,base,sign-off (make signoff ed8f696),+46.8 (SS),0.0,+6.8 (FF),-,pass (392 windows),17145,runs/top_full_pass_base.rst
