@@ -358,7 +358,9 @@ in-flight table's logic for each entry, so four of them act on a single entry.
        are stored in another order and read back unchanged. Reported as a survivor in the top's
        sign-off run of commit 15b7721; the runs of commits 791e985 and 9330d99 noted a mutant 25 as
        set aside by the check's rule for RAM pins and the order of words, and redrawn. The run of
-       commit 9330d99 reported the same survivors as above otherwise (6, 16, 29, 104, 106)
+       commit 9330d99 reported the same survivors as above otherwise (6, 16, 29, 104, 106). The
+       ``make signoff`` of commit ed8f696 set mutant 25 aside in the same way and reported
+       survivors 6, 16, 31, 104 and 106
 
 Entries 35 to 47 of the in-flight table are never allocated. A new packet, fresh or held, is granted
 only in a cycle in which the recirculation queue's candidate register is empty, and it takes the

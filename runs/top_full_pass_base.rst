@@ -539,3 +539,116 @@ model) at most 1.13% VDD and 1.19% VSS. The own check would pass on it; sign-off
 still read just over 2% at the tiles, more so with its 4 to 5% above the own check's reading. Larger gains at the centre lines need more V6 cuts there than
 one 0.544 um strap takes (the cut pitch is at its minimum), for instance a few extra straps over
 each tile column's centre only.
+
+Fourth layout, with the verdict output array: fifth make signoff
+-----------------------------------------------------------------
+
+Commit ed8f696 (the flow of the merge bbe8457: verdict output array, crossing register fixed in
+the channels, scan chains stitched after them, power grid on the tiles' centre lines). ``make
+signoff`` ran alone on the machine, without a break, and reached a verdict on every check of both
+levels and on every own check, in 11,169 s (``build/signoff-log/base-*.log``).
+
+- **Layout.** The tile was unchanged. The top was rebuilt from placement in 1,402 s. Global
+  routing left a total congestion figure of 846 (``5_1_grt``), detailed routing ended with no
+  violation, and the routed ECO read setup +15.5 ps at SS and hold +7.0 ps at FF on the router's
+  extraction, as trial i did.
+- **Tile:** ``SIGNOFF PASS``, 27 checks, 1,389 s (beside the top's layout).
+- **Top:** ``SIGNOFF FAIL`` after 5,478 s, 26 checks passed.
+
+  - **slack** passes all 48 timing items. Setup at SS +46.8 ps (``u_tile3/out_meta[1]`` to
+    ``u_inflight.inflight_count[4]``); ``vout_ready`` paths +142 ps at TT and +192 ps at FF;
+    hold +6.8 ps at FF (``u_extract.in_header``, a scan shift path), +23.0 ps at SS. The check
+    fails on its 49th item only: "nothing fails under the pending row ppe:slack: remove the row".
+    The row is gone in commit 97bec7c.
+  - **size** open as before (56,199 cells).
+  - **ir** open: 2.27% VDD at ``u_tile2`` (413.607, 99.419) and 2.47% VSS at ``u_tile3``
+    (278.391, 99.675), the middles of the tile columns (6.29% and 7.80% on the third layout).
+    The memories read at most 1.63% VDD and 1.81% VSS.
+  - The timing audit finished within the tripled time-outs: exceptions, constrained, clocks and
+    sdc pass, 3,776 s into the run. DRC passes on 392 windows (713,618 markers in the 16 rules that
+    stock blocks break too, not judged). LVS, gate-level simulation (24 runs), routing, power,
+    electrical, crossings, equivalence and the rest pass. Mutants pass; the survivors are 6, 16,
+    31, 104 and 106, each explained in the verification plan, and mutant 25 was set aside by the
+    check's rule for RAM pins and redrawn.
+
+The own checks, in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift
+     - pass at both levels (8 chains in the tile, 9 at the top)
+   * - four-state reset
+     - pass at both levels
+   * - floorplan
+     - pass at both levels; the routed top meets every target (outline 1.60:1, channels 11.496 to
+       11.502 um, keep-out 10.05 um from the nearest tile with no cell, row or M1 to M7 wire in it)
+   * - Vt mix
+     - pass: SLVT 3.1% of the tile's 33,059 cells, 7.7% of the top's 113,999; clock tree cells and
+       gates all LVT
+   * - clock arrival at SS
+     - top registers 431.9 to 482.3 ps (mean 453.0), spread 50.4 ps; memories 498.2 to 551.9 ps;
+       tile clock pins 230.4 to 233.1 ps; ``csr_clk`` registers spread 8.6 ps. No limit is set by
+       the plan
+   * - flat timing on sign-off's parasitics
+     - pass: setup at SS +39.9 ps, hold met in both modes at every corner (worst +5.2 ps at FF);
+       across a tile's edge +50.1 ps setup at SS (``u_tile3`` ``r7_meta[1]`` to
+       ``u_inflight.inflight_count[4]``), where the third layout read -22.2 ps
+   * - IR drop from the bumps
+     - pass: 1.12% VDD, 1.16% VSS, worst at the recirculation memories; tile pins at most 1.9 mV.
+       With the tile pins whole, as sign-off draws them: 2.00% VDD and 2.15% VSS at the tiles'
+       centre lines; 2,518 s
+   * - bad inputs
+     - scan shift, four-state reset, floorplan (placed and routed), Vt mix, clock arrival, flat
+       timing and IR drop each fail on theirs, as they must
+
+The drop at the tiles in sign-off's model
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's segment currents for VSS (``ir/VSS.current.csv`` of the run above) show where the
+drop at tile 3 comes from. Of the 155 mA that enters tile 3's pins from the top's M7, 116 mA passes
+through the 27 V6 arrays on the column's centre line, 3.8 to 5.0 mA each; the rest spreads along the
+pins to the other arrays. Each array has 14 cuts at 8.2 ohm, so 0.59 ohm, or 2.9 mV at 5 mA. From
+there the current reaches the bumps over M8, the only layer that runs across the tile, 1.6 um wide
+on a 5.2 um pitch for each net (1.3 ohm per square for one net at sign-off's 0.401 ohm), from VSS
+bumps 21.6 um east and 28.4 um west of the west column's centre line. A line load of about 1 mA/um
+between two feeds at those distances gives some 16 mV on such a sheet, which is the size of the drop
+that sign-off reads (17.3 mV).
+
+A tile draws its current along its pins, through its own grid under them. With the pins cut into
+5.4 um pieces (the own check's model), the same grid reads at most 1.9 mV at the tile pins. Sign-off
+draws each pin's current at the one node in its middle, and the drop it reads at the tiles is the
+lateral path to that node. The top's IR row in ``signoff/pending`` is therefore a ``tool:`` row,
+and the own IR check stands in for it.
+
+Trial j: M8 and M9 at the widest the deck allows
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The deck limits M8 and M9 to 2.0 um (M8.W.5, M9.W.5) and wants 1.0 um between wires with an edge of
+1 um or more (M8.S.8, M9.S.8), so M8 can hold at most a third of its width for each net. Two grids
+were rebuilt on the fourth layout's final database (``tools/trials/regrid.tcl``) and read by a copy
+of the own IR check with sign-off's 0.401 ohm per square on M7 to M9, the powers of sign-off's power
+check, and the tile pins whole (sign-off's model) and cut (``tools/trials/grid_trial_j.sh j0`` and
+``j1``, after the ``make signoff`` above):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Tiles, pins whole: VDD / VSS
+     - Pins cut, worst pin: VDD / VSS
+   * - j0: the fourth layout's (M8 1.6 um on 5.2 um, M9 1.6 um on 10 um)
+     - 2.12% / 2.37%
+     - 1.19% / 1.25% (memories)
+   * - j1: M8 2.0 um on 6.0 um; M9 2.0 um on 6.25 um, three straps of each rail under each pad
+     - 2.26% / 2.02%
+     - 1.12% / 1.04% (memories)
+
+Sign-off read 2.27% and 2.47% on j0's grid as laid out, so the rebuilt copy reads a little low. j1
+helps VSS and the memories but not VDD at the east column; its 6.0 um M8 pitch likely leaves the
+M8 straps of VDD further from the pins' V6 arrays on the centre line, so that more of each pin's
+current runs along M7. Neither grid brings both rails under 2% in sign-off's model, and j1 was not
+taken into the flow. The figures above come from a first run of the same steps by hand; the
+script, run again for j1, wrote a grid file identical to that run's (same SHA-256).

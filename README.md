@@ -10,9 +10,9 @@ SRAMs.
 
 ![Routed top](doc/images/top_routed.png)
 
-The routed top (commit 41b6d0b, `make picture-top`): the four tiles in the U fold, the keep-out
-west of the tile array with the recirculation memories below it, and the top's M7 wiring in the
-west and east columns.
+The routed top (commit ed8f696, `make signoff`; drawn by `make picture-top`): the four tiles in
+the U fold, the keep-out west of the tile array with the recirculation memories below it, and the
+top's M7 wiring in the west and east columns.
 
 ## Status
 
@@ -20,65 +20,69 @@ Both levels of the `base` revision are routed to GDS. The RTL is frozen and the 
 fixed at 123.714 x 150.120 um (record "Stage tile: first full pass"). **The tile is signed off;
 the top is not.** Figures come from the runs named in the table (records in `runs/`).
 
-The latest `make signoff` ran on commit 9330d99: the third layout with the routed ECO stage
-(input port buffers and hold repair on the extracted wires). The tile's sign-off passed. The top's
-gave `SIGNOFF FAIL`, 22 checks passed: electrical and hold now pass, and DRC passed on 392 of the
-die's 1,960 windows (363,079 markers in the rules that stock blocks break too are not judged).
-Size, IR drop and setup (`vout_ready`) are open. Four checks (sdc, exceptions, clocks,
-constrained) ended in an error, because their timing audit ran out of its hour while trials ran
-beside it on the machine. The sign-off configuration now gives every tool three times as long,
-and the four checks were run again alone on the same layout: all four pass (exceptions, constrained, clocks and sdc, after 4,629 s). A first attempt of
-this `make signoff` lost the top's sign-off to the out-of-memory handler, again because of work
-run beside it. The own checks ran in the second attempt: scan shift, four-state reset, floorplan,
-Vt mix and clock arrival pass at both levels; flat timing fails on setup only (below); the own IR check reads 2.83% and 2.86% at the recirculation memories, and every own check fails on its bad input.
+The latest `make signoff` ran on commit ed8f696, alone on the machine and without a break, and
+reached a verdict on every check of both levels and every own check (3 h 6 min). Its layout is the
+first with the verdict output array, the scan chains stitched after it, and the power grid on the
+tiles' centre lines.
 
-Since then, commit bbe8457 brings the trials of the record "Top: first full pass" into the
-top's flow; no sign-off run has read their layout yet:
+- **Tile:** `SIGNOFF PASS`, 27 checks.
+- **Top:** `SIGNOFF FAIL`, 26 checks passed. Setup at SS now passes (+46.8 ps) and hold at FF
+  (+6.8 ps); DRC passes on 392 windows; the timing audit (sdc, exceptions, clocks, constrained)
+  finished within the tripled time-outs. The one failed check, slack, failed only because its
+  pending row listed a miss that was gone ("nothing fails under the pending row"); the row is
+  removed in commit 97bec7c. Open: size (56,199 cells) and IR drop (2.27% VDD, 2.47% VSS).
+- **Own checks:** scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing and
+  the own IR check pass, and each fails on its bad input.
 
-- The verdict FIFO is placed as an array in the east column, each bit's output register and six
-  store entries in the row of its pin, and the crossing register is fixed in the two channels.
-  The scan chains are stitched after that, through 10 um columns. They used to be stitched from
-  the first placement, and then crossed the strip below the tiles some 700 times.
-- On the router's extraction (trial i), setup at SS is met by +15.5 ps, `vout_ready` by +40.5 ps,
-  and hold at FF by +7.0 ps, with no routing violation.
-- The power grid puts a VDD and VSS M7 pair on each tile column's centre line, where sign-off's
-  solver sinks the tiles' current. It also doubles M8 and adds M5 straps over the recirculation
-  memories. Rebuilt on the third layout's instances, it reads 2.00% VDD and 2.15% VSS in
-  sign-off's model, against 6.07% and 7.41% before. In the own check's model it reads at most
-  1.19%.
+The top's IR row is now a tool row. Sign-off's drop solver draws each tile supply pin's current at
+the one node in the middle of the pin, so that a tile's 149 mA is drawn on its centre line and
+crosses the top's M8 to it from bumps up to 25 um away. A tile draws that current along its 124 um
+pins. The own IR check cuts each pin into 5.4 um pieces and reads 1.12% VDD and 1.16% VSS, the tile
+pins at most 1.9 mV, in the same run; with the pins whole it reads 2.00% and 2.15%, close to
+sign-off. The own check stands in for sign-off's IR item.
+
+A run of the top's sign-off alone on the same layout with the updated open items (commit 97bec7c)
+is recorded in the record "Top: first full pass".
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit 9330d99 (also 15b7721, 0c11df4, 41b6d0b, 791e985) |
-| Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (FF) | `tile_full_pass_base` |
-| Top timing at SS | 0.840 ns | setup -47.7 ps, 335 endpoints, `vout_ready` into the output register (open); +15.5 ps on the router's extraction with the verdict output array | `make signoff`, commit 9330d99; trial i |
-| Top hold at FF | met | +6.7 ps | `make signoff`, commit 9330d99 |
-| Top port buffers | every digital port | pass (electrical, 13 items) | `make signoff`, commit 9330d99 |
-| Top crossings, equivalence, LVS, gate-level simulation, mutants, routing, power | pass | pass | `make signoff`, commit 9330d99 |
-| Top sdc, exceptions, clocks, constrained | pass | pass (the four run again alone after the audit ran out of time in make signoff) | `make signoff`, commit 9330d99; the four run again alone |
-| Top DRC | pass | pass, 392 windows | `make signoff`, commit 9330d99 |
-| Flat timing across the hierarchy | met | SS setup -52.1 ps, 361 endpoints (`vout_ready`), -22.2 ps across tile 3's edge (open); hold met, +5.2 ps at FF | own check, `make signoff`, commit 9330d99 |
-| Top IR drop | 2% per rail | sign-off 6.29% VDD / 7.80% VSS at the tiles' centre lines; own check with the tile current spread along its pins 2.83% / 2.86%, at the recirculation memories (open). The new grid, rebuilt on the same instances: 2.00% / 2.15% and at most 1.19% | `make signoff`, commit 9330d99; grid trials |
-| Tile IR drop | 1% | 0.41% | `tile_full_pass_base` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit ed8f696 (also 9330d99, 15b7721, 0c11df4, 41b6d0b, 791e985) |
+| Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (FF) | `make signoff`, commit ed8f696; `tile_full_pass_base` |
+| Top timing at SS | 0.840 ns | setup +46.8 ps (`u_tile3/out_meta[1]` to `u_inflight.inflight_count[4]`); `vout_ready` paths +142 ps at TT, met at SS | `make signoff`, commit ed8f696 |
+| Top hold at FF | met | +6.8 ps | `make signoff`, commit ed8f696 |
+| Top port buffers | every digital port | pass (electrical, 13 items) | `make signoff`, commit ed8f696 |
+| Top crossings, equivalence, LVS, gate-level simulation, mutants, routing, power | pass | pass | `make signoff`, commit ed8f696 |
+| Top sdc, exceptions, clocks, constrained | pass | pass (the four ended 3,776 s into the run, within the tripled time-outs) | `make signoff`, commit ed8f696 |
+| Top DRC | pass | pass, 392 windows | `make signoff`, commit ed8f696 |
+| Flat timing across the hierarchy | met | pass: SS setup +39.9 ps, hold met at every corner (+5.2 ps at FF); across a tile's edge +50.1 ps setup at SS | own check, `make signoff`, commit ed8f696 |
+| Top IR drop | 2% per rail | own check, tile current drawn along its pins: 1.12% VDD / 1.16% VSS, at the recirculation memories (pass; stands in for sign-off). Sign-off, each tile pin's current drawn at its middle: 2.27% / 2.47% at the tiles' centre lines (open, tool row) | `make signoff`, commit ed8f696 |
+| Tile IR drop | 1% | 0.41% | `make signoff`, commit ed8f696 |
 | Workload rate | at least 595 Mpps | 595.4 Mpps | sign-off bench check |
 | Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
 | Tile utilization, final / base | 47% / about 44% | 47.0% / 46.1% at placement | `tile_full_pass_base` |
 | Top outline | near 1.6:1 | 559.44 x 349.65 um (1.60:1) | floorplan check |
-| Channels between tiles | at most 12 um | 11.50 um | floorplan check, routed top, `make signoff`, commit 9330d99 |
-| SLVT share | at most 35% | tile 3.1%, top 16.0%; clock trees all LVT | Vt check, `make signoff`, commit 9330d99 |
-| Top clock arrival at SS | no limit set | registers 379.9 to 454.6 ps, spread 74.7 ps; tile clock pins within 4.1 ps | own check, `make signoff`, commit 9330d99 |
-| Top size, own cells | 16,000 (estimate) | 56,199 (open, see the specification's Size) | top sign-off size check, commit 9330d99 |
-| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, commit 9330d99 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels (9 top chains through the four tiles) | own checks, `make signoff`, commit 9330d99 |
+| Channels between tiles | at most 12 um | 11.50 um | floorplan check, routed top, `make signoff`, commit ed8f696 |
+| SLVT share | at most 35% | tile 3.1%, top 7.7%; clock trees all LVT | Vt check, `make signoff`, commit ed8f696 |
+| Top clock arrival at SS | no limit set | registers 431.9 to 482.3 ps, spread 50.4 ps; memories 498.2 to 551.9 ps; tile clock pins 230.4 to 233.1 ps | own check, `make signoff`, commit ed8f696 |
+| Top size, own cells | 16,000 (estimate; sign-off's limit plans 32,000 and allows 1.5 times that) | 56,199 (open, see the specification's Size) | top sign-off size check, commit ed8f696 |
+| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, commit ed8f696 |
+| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels (9 top chains through the four tiles) | own checks, `make signoff`, commit ed8f696 |
 | Decap | in the top's spare area | the fill uses the kit's decap cells in every gap (about 316,000 in the first layout) | layout |
 
 Open items, with their figures, are listed in `signoff/pending`. The top's IR drop is judged by
-an own check beside the sign-off's, because the sign-off solver sinks a tile's current at the
-middle of each supply pin; the record "Top: first full pass" shows both. Known weaknesses of the
-own checks: the floorplan check's keep-out scan reads the routed nets' wire paths and leaves their
-patch rectangles out (a moved patch passed it; a moved segment fails it); flat timing reads the
-tiles flat, and shows a miss across tile 3's edge that the top's sign-off, which times the tile by
-its view, does not.
+an own check beside the sign-off's, because the sign-off solver draws a tile's current at the
+middle of each supply pin (a `tool:` row); the record "Top: first full pass" shows both. Known
+weaknesses of the own checks:
+
+- The floorplan check's keep-out scan reads the routed nets' wire paths and leaves their patch
+  rectangles out (a moved patch passed it; a moved segment fails it).
+- Flat timing reads the tiles flat, so a path across a tile's edge can read differently from the
+  top's sign-off, which times the tile by its view. On commit 9330d99 it showed -22.2 ps across
+  tile 3's edge that sign-off did not.
+- The own IR check takes M8 and M9 at 0.338 and 0.356 ohm per square (the platform's extraction
+  rules), where sign-off takes 0.401. With sign-off's figures, on a copy of the same grid rebuilt
+  by `tools/trials/regrid.tcl`, it read 1.19% VDD and 1.25% VSS (record "Top: first full pass",
+  trial j0).
 
 ## Using the repository
 
