@@ -7,10 +7,12 @@
 #       under each 16 um pad of the 50 um bump grids
 # Run from the project's root after make signoff: bash tools/trials/grid_trial_j.sh j0|j1
 # Inputs: build/top-base/final/ppe.odb, build/top-base/views/ppe_tile.lef, and the power and tile
-# reports of build/signoff/ppe-base and build/signoff/ppe_tile-base. Output: build/trials/grid-NAME.
+# reports of build/signoff/ppe-base and build/signoff/ppe_tile-base (CHECK_POWER may name a copy of
+# the power list). Output: build/trials/grid-NAME; the script fails if a run leaves no voltages.
 set -euo pipefail
 name=${1:?j0 or j1}
 work=build/trials/grid-$name
+rm -rf "$work/whole" "$work/cut"
 mkdir -p "$work"
 
 m8_old='add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.0} -pitch {5.2} -offset {2.5}'
@@ -44,10 +46,15 @@ IN_DB=build/top-base/final/ppe.odb PDN_SCRIPT=$work/pdn.tcl OUT_DEF=$work/grid.d
 P=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 export CHECK_LEFS="$P/asap7_tech_1x_201209.lef $P/asap7sc7p5t_28_L_1x_220121a.lef $P/asap7sc7p5t_28_SL_1x_220121a.lef $P/asap7sc7p5t_28_R_1x_220121a.lef $P/fakeregfile_64x64.lef $P/fakeregfile_128x64.lef $P/fakeram7_64x256.lef"
 export CHECK_TILE_LEF=build/top-base/views/ppe_tile.lef
-export CHECK_POWER=build/signoff/ppe-base/power/instances.tsv
+export CHECK_POWER=${CHECK_POWER:-build/signoff/ppe-base/power/instances.tsv}
 export CHECK_TILE_REPORT=build/signoff/ppe_tile-base/report.json
 CHECK_DEF=$work/grid.def CHECK_PIECE=0 CHECK_WORK=$work/whole \
   openroad -exit -no_splash -no_init -threads 4 "$work/ir_top.tcl" > "$work/whole.log" 2>&1 || true
 CHECK_DEF=$work/grid.def CHECK_PIECE=5.4 CHECK_WORK=$work/cut \
   openroad -exit -no_splash -no_init -threads 4 "$work/ir_top.tcl" > "$work/cut.log" 2>&1 || true
+for run in whole cut; do
+  for net in VDD VSS; do
+    test -s "$work/$run/$net.voltage.csv" || { echo "grid_trial_j: no $net voltages from the $run run, see $work/$run.log"; exit 1; }
+  done
+done
 python3 tools/trials/ir_compare.py "$work/whole" "$work/cut"
