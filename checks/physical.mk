@@ -242,3 +242,28 @@ ir-fault:
 	@$(PHYS_IR_INPUTS) CHECK_DEF=$(PHYS_OUT)/fault/ir_vdd_m8_cut.def CHECK_PIECE=$(PHYS_IR_PIECE) CHECK_NETS=VDD \
 	CHECK_WORK=$(PHYS_OUT)/fault/ir $(PHYS_OPENROAD) checks/ir_top.tcl > $(PHYS_OUT)/fault/ir.log 2>&1; \
 	status=$$?; $(call phys_expect,ir-fault,$(PHYS_OUT)/fault/ir.log,$$status,^FAIL ir: VDD drop .* above)
+
+# The final revision in the base revision's outline, pins and memory sites (tile level)
+PHYS_REVISIONS_OUT ?= build/checks-phys/revisions
+PHYS_BASE_TILE_DEF ?= build/tile-base/layout/results/6_final.def
+PHYS_FINAL_TILE_DEF ?= build/tile-final/layout/results/6_final.def
+PHYS_TILE_MACROS = fakeram7_.*|fakeregfile_.*
+
+.PHONY: check-revisions-tile check-revisions-fault
+check-revisions-tile:
+	@mkdir -p $(PHYS_REVISIONS_OUT)
+	@python3 checks/revision_compare.py $(PHYS_BASE_TILE_DEF) $(PHYS_FINAL_TILE_DEF) '$(PHYS_TILE_MACROS)' \
+	  > $(PHYS_REVISIONS_OUT)/tile.txt; status=$$?; cat $(PHYS_REVISIONS_OUT)/tile.txt; exit $$status
+
+# One memory of the base tile moved by a row must fail the comparison.
+check-revisions-fault:
+	@mkdir -p $(PHYS_REVISIONS_OUT)/fault
+	@awk -f tests/cases/revision_macro_moved.awk $(PHYS_BASE_TILE_DEF) > $(PHYS_REVISIONS_OUT)/fault/moved.def
+	@python3 checks/revision_compare.py $(PHYS_BASE_TILE_DEF) $(PHYS_REVISIONS_OUT)/fault/moved.def '$(PHYS_TILE_MACROS)' \
+	  > $(PHYS_REVISIONS_OUT)/fault/compare.log 2>&1; status=$$?; \
+	cat $(PHYS_REVISIONS_OUT)/fault/compare.log; \
+	if [ $$status -eq 0 ]; then echo "check-revisions-fault: the check passed a bad input"; exit 1; fi; \
+	if grep -q '^FAIL inputs' $(PHYS_REVISIONS_OUT)/fault/compare.log; then echo "check-revisions-fault: the check could not read its inputs"; exit 1; fi; \
+	grep -q '^FAIL macros: u_map.u_key_way0.u_macro differs' $(PHYS_REVISIONS_OUT)/fault/compare.log \
+	  || { echo "check-revisions-fault: the check failed, but not on the moved memory"; exit 1; }; \
+	echo "check-revisions-fault: the check failed on the moved memory, as it must"

@@ -99,6 +99,7 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make final-tile top-final` | both levels to GDS |
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, IR drop) and their failing cases |
 | `make ir-top ir-fault` | the own static drop check of the top from the bumps, with the tile current spread along its pins, and its failing case |
+| `make check-revisions-tile check-revisions-fault` | holds the final revision's routed tile to the base tile's outline, pins and memory sites, and fails on a moved memory; `make signoff REV=final` runs both |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
