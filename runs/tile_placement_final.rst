@@ -43,3 +43,29 @@ is kept; it is not padded to reach 47%. The stage-6 loop of forwarding select an
 into the write decision, 19 cells, of which one drives 13 fF of wire for 111 ps. The next endpoints
 lie at +47 ps and beyond. An earlier placement of the same netlist had +54 ps, so this margin moves
 by some 40 ps from one placement to the next. Clock tree and routing were not run.
+
+Routed final tile: a first sign-off trial
+-----------------------------------------
+
+``make final-tile REV=final`` took the placed final tile above through its clock tree, routing
+and GDS in about ten minutes; detailed routing ended with no violation. The own revision check
+(``make check-revisions-tile``) finds the routed final tile in the base tile's outline (123.714 x
+150.120 um), with its 1,687 pins and 9 memories the same as the base tile's, and fails on a copy of
+the base tile with one memory moved by a row (``make check-revisions-fault``).
+
+The final tile was then run through the base tile's sign-off configuration (``signoff run
+signoff/ppe_tile.toml -D rev=final -j 4``, after commit b6dc7b5): ``SIGNOFF FAIL``, 25 checks passed.
+
+- Pass: timing (setup +43.5 ps at SS, hold +3.8 ps at FF, in both modes), electrical, DRC, LVS,
+  routing, placement, grid, IR drop (0.41% on each rail), power, equivalence of the layout's
+  netlist with its synthesis, crossings, coverage, bench and mutants.
+- rtl fails: 134 of the 7,382 base registers' next states differ from the RTL, and 133 of the
+  final netlist's registers have no partner. The configuration names the base RTL, so the check
+  compares the final netlist with the base design.
+- gatesim fails the bench's ``abort`` test from four seeds on both netlists (at cycle 12,307 a
+  verdict's action reads 3 where the bench expects 0). The configuration's bench and RTL files are
+  the base revision's. Whether the final revision's bench passes on these netlists was not run.
+- record is an error: runs/signoff.csv has no row for the final tile.
+
+The final revision needs a sign-off configuration of its own (its RTL, its bench, a [frozen]
+table and its targets) before these three can be judged. That is not done yet.

@@ -651,4 +651,15 @@ helps VSS and the memories but not VDD at the east column; its 6.0 um M8 pitch l
 M8 straps of VDD further from the pins' V6 arrays on the centre line, so that more of each pin's
 current runs along M7. Neither grid brings both rails under 2% in sign-off's model, and j1 was not
 taken into the flow. The figures above come from a first run of the same steps by hand; the
-script, run again for j1, wrote a grid file identical to that run's (same SHA-256).
+script, run again for j1 after that, wrote a grid file identical to that run's (same SHA-256) and
+read the same figures.
+
+The top's sign-off alone with the open items updated
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 97bec7c removes the rows that nothing fails under any more and makes the IR row a ``tool:``
+row. The top's sign-off was run again on the same layout (``signoff run signoff/ppe.toml -D
+rev=base -j 12``, after the ``make signoff`` above, with trial j and the final tile's layout and
+sign-off beside it for part of the time): ``SIGNOFF OPEN ppe-base``, 28 checks passed, open: size
+and ir, after some 2 h 10 min. Slack passes all 48 items with the same figures (setup +46.8 ps at
+SS, hold +6.8 ps at FF), and the record check finds the figures of runs/signoff.csv again.

@@ -41,8 +41,15 @@ pins. The own IR check cuts each pin into 5.4 um pieces and reads 1.12% VDD and 
 pins at most 1.9 mV, in the same run; with the pins whole it reads 2.00% and 2.15%, close to
 sign-off. The own check stands in for sign-off's IR item.
 
-A run of the top's sign-off alone on the same layout with the updated open items (commit 97bec7c)
-is recorded in the record "Top: first full pass".
+The top's sign-off, run again alone on the same layout with the updated open items (commit
+97bec7c), gave `SIGNOFF OPEN`: 28 checks passed, open only size and IR drop (record "Top: first full
+pass").
+
+The final revision (map atomics) has a first routed tile, in the base tile's outline, pins and memory
+sites by the own revision check. Run through the base tile's sign-off configuration it passes timing
+(+43.5 ps setup at SS, +3.8 ps hold at FF), DRC, LVS and IR drop, and fails rtl and gate-level
+simulation, whose RTL and bench are the base revision's. Its own sign-off configuration is not
+written yet (record "Tile: placement of the final revision on the base floorplan").
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
