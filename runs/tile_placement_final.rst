@@ -62,9 +62,17 @@ signoff/ppe_tile.toml -D rev=final -j 4``, after commit b6dc7b5): ``SIGNOFF FAIL
 - rtl fails: 134 of the 7,382 base registers' next states differ from the RTL, and 133 of the
   final netlist's registers have no partner. The configuration names the base RTL, so the check
   compares the final netlist with the base design.
-- gatesim fails the bench's ``abort`` test from four seeds on both netlists (at cycle 12,307 a
-  verdict's action reads 3 where the bench expects 0). The configuration's bench and RTL files are
-  the base revision's. Whether the final revision's bench passes on these netlists was not run.
+- gatesim fails the bench's ``abort`` test under all four of its initialisations on both netlists
+  (at cycle 12,307 a verdict's action reads 3 where the bench expects 0). The configuration's bench
+  and RTL files are the base revision's, but the final RTL passes the same run at RTL level
+  (``tb/run.sh abort`` on a copy of the project with the patch applied by ``eco/apply.sh final``:
+  ``BENCH PASS``). So the final tile's netlists behave differently from its RTL in that run, and
+  this is an open fault of the final revision's netlist or of its gate-level model, not yet run
+  down. ``make equiv-tile REV=final`` proves the placed final netlist equal to the final RTL with
+  registers free and the RTL powering up in whatever state serves (``EQUIVALENT``, 16 s), so the
+  difference may lie in the state after reset: a register of the patch that no reset sets, whose
+  value the RTL simulation and the gate-level simulation start from differently, is the first
+  thing to look for.
 - record is an error: runs/signoff.csv has no row for the final tile.
 
 The final revision needs a sign-off configuration of its own (its RTL, its bench, a [frozen]
