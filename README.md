@@ -47,9 +47,11 @@ pass").
 
 The final revision (map atomics) has a first routed tile, in the base tile's outline, pins and memory
 sites by the own revision check. Run through the base tile's sign-off configuration it passes timing
-(+43.5 ps setup at SS, +3.8 ps hold at FF), DRC, LVS and IR drop, and fails rtl and gate-level
-simulation, whose RTL and bench are the base revision's. Its own sign-off configuration is not
-written yet (record "Tile: placement of the final revision on the base floorplan").
+(+43.5 ps setup at SS, +3.8 ps hold at FF), DRC, LVS and IR drop. It fails rtl, which that
+configuration runs against the base RTL. It also fails gate-level simulation of the `abort` run, which the final RTL
+passes at RTL level: an open fault of the final revision, likely in its state after reset. Its own
+sign-off configuration is not written yet (record "Tile: placement of the final revision on the
+base floorplan").
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
