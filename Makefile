@@ -22,7 +22,9 @@ key = $(shell { cat $(1) /dev/null 2>/dev/null; echo '$(2)'; } | sha256sum | cut
 # The final revision reads a copy of the RTL with the patches of eco/ applied; the base revision reads rtl/.
 RTL_LIST := rtl/ppe_tile.f
 RTL_SOURCES := $(shell grep -v '^ *\#' $(RTL_LIST) 2>/dev/null)
-ECO_PATCHES := $(sort $(wildcard eco/*.patch)) eco/apply.sh
+# The tile's copy is keyed on the patches that touch RTL or macros, so a change of the bench's patch
+# does not synthesize the tile again.
+ECO_PATCHES := $(shell grep -l '^+++ b/\(rtl\|macros\)/' $(sort $(wildcard eco/*.patch)) /dev/null) eco/apply.sh
 ifeq ($(REV),final)
 TILE_BUILD := build/tile-final
 TILE_COPY := $(TILE_BUILD)/source
@@ -73,6 +75,18 @@ $(TILE_STAMPS)/source.$(SOURCE_KEY):
 	touch $@
 SOURCE_STAMP := $(TILE_STAMPS)/source.$(SOURCE_KEY)
 endif
+
+# final revision's RTL, macros, bench and model in one copy, which the final designs' sign-off reads
+FINAL_SOURCE := build/final-source
+FINAL_SOURCE_KEY := $(call key,$(sort $(shell find rtl macros tb model -type f 2>/dev/null)) $(sort $(wildcard eco/*.patch)) eco/apply.sh,final)
+
+.PHONY: final-source
+final-source: $(FINAL_SOURCE)/stamp.$(FINAL_SOURCE_KEY)
+
+$(FINAL_SOURCE)/stamp.$(FINAL_SOURCE_KEY):
+	rm -rf $(FINAL_SOURCE)
+	bash eco/apply.sh final $(FINAL_SOURCE)
+	touch $@
 
 # synthesis
 $(TILE_STAMPS)/synth.$(SYNTH_KEY): | $(SOURCE_STAMP)
