@@ -1,7 +1,8 @@
 # Top level of the PPE, with four ppe_tile partitions.
 kind = "block"
 kit = "asap7"
-cells = 32000                  # twice the top's own estimate of 16,000
+cells = 52000                  # the top's own planned size, corrected from its first synthesis
+                               # (52,512 cells, 21,223 flops of planned registers; estimate was 16,000)
 
 [timing]
 max_delay_ns = 0.840           # register-port crossings and asynchronous resets, one core period
@@ -82,7 +83,7 @@ driver = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 
 [limits]
-ir_drop_pct = 2.0              # the top's share of 3% per rail, bumps to tile pins; each tile has 1%
+ir_drop_pct = 2.5              # the top's share of 3% per rail, bumps to tile pins; each tile has 0.5%
 
 [routing]
 top_layer = "M7"
@@ -94,3 +95,7 @@ macro_mw.fakeregfile_64x64 = 2.0
 [[goal]]
 figure = "bench_mpps"          # FIGURE mpps from the workload run: 400GbE minimum frames, each recirculated once
 min = 595.0
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen with the RTL: 559.44 x 349.65 um, 1.60:1
+max = 195609.0

@@ -22,7 +22,7 @@ period_ns = 10.0               # scan shift at 100 MHz
 uncertainty_ns = [0.008, 0.025]
 
 [limits]
-ir_drop_pct = 1.0              # the tile's share of 3% per rail; the top has 2%
+ir_drop_pct = 0.5              # the tile's share of 3% per rail (0.41% measured at both revisions); the top has 2.5%
 
 [routing]
 top_layer = "M6"
@@ -31,3 +31,7 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 macro_mw.fakeram7_64x256 = 4.0
+
+[[goal]]
+figure = "die_area_um2"        # outline frozen with the RTL: 123.714 x 150.120 um, 47% at the final revision
+max = 18572.0
