@@ -3,6 +3,11 @@
 # project's own checks. Every step runs; the count of failures decides the exit status.
 cd "$(dirname "$0")/.."
 rev=${1:-base}
+case $rev in
+  base) tile_config=signoff/ppe_tile.toml; top_config=signoff/ppe.toml ;;
+  final) tile_config=signoff/ppe_tile_final.toml; top_config=signoff/ppe_final.toml ;;
+  *) echo "usage: $0 base|final" >&2; exit 2 ;;
+esac
 mkdir -p build/signoff-log
 failed=""
 
@@ -25,14 +30,14 @@ step() {
 # levels check reads the tile's run.
 step tile_layout make final-tile REV=$rev
 ( failed=""
-  step signoff_tile signoff run signoff/ppe_tile.toml -D rev=$rev -j 8 --record
+  step signoff_tile signoff run $tile_config -j 8 --record
   echo "$failed" > "build/signoff-log/$rev-signoff_tile.failed" ) &
 tile_signoff=$!
 step top_layout make top-final REV=$rev
 wait $tile_signoff
 failed="$failed$(cat "build/signoff-log/$rev-signoff_tile.failed")"
 # Nothing else runs beside the top's sign-off, whose drc checks the top in some 400 windows.
-step signoff_top signoff run signoff/ppe.toml -D rev=$rev -j 12 --record
+step signoff_top signoff run $top_config -j 12 --record
 
 # the project's own checks on the routed netlists and layouts
 step scan_shift make scan-shift-tile scan-shift-top REV=$rev
