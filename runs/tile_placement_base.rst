@@ -66,7 +66,8 @@ Checks
 ``make check-tile`` passed in both modes: constraints read without a warning, ``check_setup``
 clean, no placement fault, every supply pin on its net and both grids whole, 8 chains holding all
 7,382 scan flops, and ``scan_en`` at all 7,580 scan and clock gate enables. ``make equiv-tile``
-proved the placed netlist equal to the RTL (eqcheck's verdict EQUIVALENT, ``scan_en`` held at 0).
+proved the placed netlist equal to the RTL (the equivalence checker's verdict EQUIVALENT, with
+``scan_en`` held at 0).
 
 Each check was shown once to fail on a bad input in a scratch copy, on the database after global
 placement, as CI runs it:

@@ -411,8 +411,8 @@ A second series of trials (branch ``trial/vout-array``) fixed the verdict FIFO a
 east column: for each bit of the 561-bit verdict word, its output register and its six store
 entries in the row of the bit's vout pin, the output register nearest the edge
 (``flow/top/vout_array.tcl``, before global placement). Each placement was judged by a global
-routing of the placed database alone (``tools/trials/route_probe.tcl``, 30 congestion rounds, no
-repair); on the third layout's placement that probe leaves 2,003 tracks of overflow.
+routing of the placed database alone (a trial script, not kept in the repository: 30 congestion
+rounds, no repair); on the third layout's placement that probe leaves 2,003 tracks of overflow.
 
 .. list-table::
    :header-rows: 1
@@ -487,11 +487,11 @@ Sign-off's drop solver sinks each tile's current (104.2 mW, 149 mA) at the middl
 2.6 um from the centre line of the west tile column: sign-off read 6.29% VDD and 7.80% VSS there.
 The own check reproduces this reading with the tile pins whole (6.07% and 7.41%).
 
-Grid variants were built on the third layout's final database (``tools/trials/regrid.tcl``: the
+Grid variants were built on the third layout's final database (a trial script, not kept: the
 old grid and the signal wires taken out, the grid script run again) and read by the own IR check
 with its inputs from that layout's sign-off (powers of the 498,903 instances, tiles at
 104.156 mW), tile pins whole (sign-off's model) and cut into 5.4 um pieces. Figures are the worst
-tile and memory pins (``tools/trials/ir_compare.py``):
+tile and memory pins:
 
 .. list-table::
    :header-rows: 1
@@ -628,10 +628,10 @@ Trial j: M8 and M9 at the widest the deck allows
 
 The deck limits M8 and M9 to 2.0 um (M8.W.5, M9.W.5) and wants 1.0 um between wires with an edge of
 1 um or more (M8.S.8, M9.S.8), so M8 can hold at most a third of its width for each net. Two grids
-were rebuilt on the fourth layout's final database (``tools/trials/regrid.tcl``) and read by a copy
+were rebuilt on the fourth layout's final database (by the trial script above) and read by a copy
 of the own IR check with sign-off's 0.401 ohm per square on M7 to M9, the powers of sign-off's power
-check, and the tile pins whole (sign-off's model) and cut (``tools/trials/grid_trial_j.sh j0`` and
-``j1``, after the ``make signoff`` above):
+check, and the tile pins whole (sign-off's model) and cut (trials j0 and j1, after the ``make
+signoff`` above; the trial scripts are not kept in the repository):
 
 .. list-table::
    :header-rows: 1
