@@ -39,7 +39,9 @@ TILE_MODES := func shift
 TILE_CONFIG := flow/tile/config.mk
 TILE_SCRIPTS := $(wildcard flow/tile/*.tcl)
 
-SOURCE_KEY := $(call key,$(RTL_LIST) $(RTL_SOURCES) $(if $(filter final,$(REV)),$(ECO_PATCHES)),$(REV))
+TOP_RTL_LIST := rtl/ppe.f
+TOP_RTL_SOURCES := $(shell grep -v '^ *\#' $(TOP_RTL_LIST) 2>/dev/null)
+SOURCE_KEY := $(call key,$(RTL_LIST) $(RTL_SOURCES) $(if $(filter final,$(REV)),$(TOP_RTL_LIST) $(TOP_RTL_SOURCES) $(ECO_PATCHES)),$(REV))
 SYNTH_KEY := $(call key,$(TILE_SDC) tools/synth.tcl tools/flow.mk,$(SOURCE_KEY) $(SYNTHESIS_VERSION))
 TILE_FLOW_SDC := constraints/ppe_tile_flow.sdc
 export TILE_FLOW_SDC := $(abspath $(TILE_FLOW_SDC))
@@ -70,6 +72,7 @@ $(TILE_STAMPS)/source.$(SOURCE_KEY):
 	rm -f $(TILE_STAMPS)/source.* && mkdir -p $(TILE_STAMPS)
 	bash eco/apply.sh final $(TILE_COPY)
 	sed 's|^\([^#]\)|$(TILE_COPY)/\1|' $(RTL_LIST) > $(TILE_LIST)
+	sed 's|^\([^#]\)|$(TILE_COPY)/\1|' $(TOP_RTL_LIST) > $(TILE_COPY)/ppe.f
 	touch $@
 SOURCE_STAMP := $(TILE_STAMPS)/source.$(SOURCE_KEY)
 endif

@@ -12,7 +12,9 @@ TOP_TILE_PLACED_DEF = $(TOP_TILE_DIR)/layout/results/$(if $(filter 3_3_place_gp,
 TOP_TILE_SDC ?= constraints/ppe_tile_func.sdc
 TOP_TILE_GDS = $(TOP_TILE_DIR)/layout/results/6_final.gds
 TOP_TILE_SPEF = $(if $(filter 6_final,$(TOP_TILE_STAGE)),$(TOP_TILE_DIR)/layout/results/6_final.spef)
-TOP_FILE_LIST ?= rtl/ppe.f
+# The final revision's top reads the copy of the RTL with the patches of eco/ applied, which the
+# Makefile's source rule writes.
+TOP_FILE_LIST ?= $(if $(filter final,$(TOP_REV)),$(TILE_COPY)/ppe.f,rtl/ppe.f)
 TOP_CORNERS = ss tt ff
 
 include tools/top_flow.mk
@@ -35,10 +37,10 @@ endef
 top-always:
 
 # synthesis
-TOP_RTL = $(TOP_FILE_LIST) $(shell grep -v '^\s*\(#\|$$\)' $(TOP_FILE_LIST) 2>/dev/null)
+TOP_RTL = rtl/ppe.f $(shell grep -v '^\s*\(#\|$$\)' rtl/ppe.f 2>/dev/null) $(if $(filter final,$(TOP_REV)),$(ECO_PATCHES))
 $(eval $(call top_stamp,synth,$(TOP_RTL) constraints/ppe_func.sdc tools/top_synth.tcl,$(TOP_SYNTH)))
 
-$(TOP_DIR)/synth/ppe.v: $(TOP_DIR)/stamps/synth.sha1
+$(TOP_DIR)/synth/ppe.v: $(TOP_DIR)/stamps/synth.sha1 | $(SOURCE_STAMP)
 	$(TOP_SYNTH) $(TOP_FILE_LIST) constraints/ppe_func.sdc $(TOP_DIR)/synth > $(TOP_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
 	@tail -8 $(TOP_DIR)/synth.log
