@@ -88,7 +88,7 @@
  
 --- a/tb/ppe_tb_atomics.svh
 +++ b/tb/ppe_tb_atomics.svh
-@@ -0,0 +1,544 @@
+@@ -0,0 +1,549 @@
 +  // Map atomics of the final revision
 +
 +    // Atomic programs of four passes on the script tile. Pass p runs its opcode when bit 12+p of the length
@@ -430,7 +430,8 @@
 +    endfunction
 +
 +    // An atomic beside an insert or delete of its bucket at distances 1 to 4, in both orders, one bucket for
-+    // each distance with the key k, its neighbour n in way 0 and a third key m.
++    // each distance. The inserts that the atomic follows land in each of the four ways in turn: p in way 1,
++    // k in way 2, m in way 0 once n has left it, and q in way 3. The last insert finds the bucket full.
 +    task atomic_pairs(int set_index, int opcode);
 +      ppe_map scratch;
 +      int slot = 0;
@@ -440,25 +441,29 @@
 +      scratch = model.maps[SCRIPT_TILE].copy();
 +      for (int distance = 1; distance <= 4; distance++) begin
 +        int bucket = atomic_bucket++;
-+        bit [15:0] k = hash_in_bucket(bucket, 1);
-+        bit [15:0] n = hash_in_bucket(bucket, 2);
-+        bit [15:0] m = hash_in_bucket(bucket, 3);
++        bit [15:0] n = hash_in_bucket(bucket, 1);
++        bit [15:0] p = hash_in_bucket(bucket, 2);
++        bit [15:0] k = hash_in_bucket(bucket, 3);
++        bit [15:0] m = hash_in_bucket(bucket, 4);
++        bit [15:0] q = hash_in_bucket(bucket, 5);
 +        probe_at(slot, scratch, n, MAP_UPDATE);
++        pair_at(slot, distance, scratch, p, MAP_UPDATE, p, opcode);
 +        pair_at(slot, distance, scratch, k, MAP_UPDATE, k, opcode);
 +        pair_at(slot, distance, scratch, k, opcode, k, MAP_DELETE);
 +        pair_at(slot, distance, scratch, k, opcode, k, MAP_UPDATE);
 +        pair_at(slot, distance, scratch, k, MAP_DELETE, k, opcode);
 +        pair_at(slot, distance, scratch, n, opcode, k, MAP_UPDATE);
 +        pair_at(slot, distance, scratch, n, MAP_DELETE, k, opcode);
-+        pair_at(slot, distance, scratch, m, MAP_UPDATE, k, opcode);
++        pair_at(slot, distance, scratch, m, MAP_UPDATE, m, opcode);
++        pair_at(slot, distance, scratch, q, MAP_UPDATE, q, opcode);
 +        pair_at(slot, distance, scratch, k, opcode, n, MAP_UPDATE);
 +
-+        // read back, then fill the bucket: k, m and n hold three ways, so one more insert fits
++        // read back without a change
 +        probe_at(slot, scratch, k, opcode);
 +        probe_at(slot, scratch, m, opcode);
++        probe_at(slot, scratch, p, opcode);
++        probe_at(slot, scratch, q, opcode);
 +        probe_at(slot, scratch, n, opcode);
-+        probe_at(slot, scratch, hash_in_bucket(bucket, 4), MAP_UPDATE);
-+        probe_at(slot, scratch, hash_in_bucket(bucket, 5), MAP_UPDATE);
 +      end
 +      send_burst(name);
 +    endtask
@@ -635,7 +640,45 @@
 +    endtask
 --- a/tb/ppe_tb_tests.svh
 +++ b/tb/ppe_tb_tests.svh
-@@ -1762,6 +1762,14 @@
+@@ -1390,6 +1390,23 @@
+       send_all(packets, 5000, "looking up every bucket");
+     endtask
+ 
++    // Five keys of every bucket inserted on every tile, of which the fifth finds its bucket full, then all
++    // looked up. Run after a core reset, this shows that the reset leaves no way of any bucket taken.
++    task map_fill(bit insert);
++      tb_packet packets[$];
++      if (insert) begin
++        set_start(PROGRAM_SWEEP_INSERT);
++        for (int index = 1; index <= WAYS + 1; index++)
++          for (int b = 0; b < BUCKETS; b++) packets.push_back(make_packet(KIND_UDP4, 0, 5, hash_in_bucket(b, 100 + index), 1));
++        send_all(packets, 8000, "filling every bucket");
++        packets.delete();
++      end
++      set_start(PROGRAM_SWEEP_LOOKUP);
++      for (int index = 1; index <= WAYS + 1; index++)
++        for (int b = 0; b < BUCKETS; b++) packets.push_back(make_packet(KIND_TCP4, 0, 5, hash_in_bucket(b, 100 + index), 1));
++      send_all(packets, 8000, "looking up every key of a full map");
++    endtask
++
+     task test_reset_core();
+       load_reset_programs();
+       load_sweep_programs();
+@@ -1401,6 +1418,13 @@
+       random_phase(period_ns);
+       core_reset_now(16);
+       map_sweep(0);
++
++      // every bucket takes four entries after the reset, and the next reset empties the full map
++      map_fill(1);
++      @(posedge bus.clk);
++      random_phase(period_ns);
++      core_reset_now(16);
++      map_fill(0);
+       reset_core_traffic();
+       reset_core_access();
+       reset_core_pending();
+@@ -1762,6 +1786,14 @@
          "reset_csr": test_reset_csr();
          "reset_min": test_reset_min();
          "random": test_random();
