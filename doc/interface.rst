@@ -383,6 +383,36 @@ or from the register port, give the results they would give if each ran alone in
 slots passed the tile, whatever their distance. Back-to-back operations on one entry or one bucket
 issue every cycle.
 
+In the final revision the same rule settles every meeting of an atomic with another operation,
+in adjacent slots too. An atomic never inserts, so an atomic that finds nothing takes no way and
+leaves its bucket as it was. The meetings that a program or the host can arrange give these
+outcomes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Operations on one tile's map, in slot order
+     - Outcome
+   * - An insert of a key, then an atomic on it
+     - The atomic finds the entry, sets the flag and returns the inserted value.
+   * - A delete of a key, then an atomic on it
+     - The atomic finds nothing. Its flag and destination register are 0, and the map is unchanged.
+   * - An atomic on an absent key, then an insert of it
+     - The atomic finds nothing, as above. The insert takes the lowest free way, as if the atomic
+       had not run.
+   * - An atomic, then a delete or an update of its key
+     - The delete or update acts on the entry as the atomic left it.
+   * - An atomic beside an insert or a delete of another key in its bucket, in either order
+     - Neither changes the other's result. The atomic's entry keeps its way and value, and an
+       insert takes the lowest free way.
+   * - A register-port command and packets' atomics on one entry
+     - The command takes one slot between the rise of ``csr_req`` and the rise of ``csr_ack``.
+       Which slot it takes, and so which packets pass the tile before it, is free. The results
+       follow that one order. ``MAP_RESULT`` holds the value after every atomic ahead of the
+       command. An atomic behind an update acts on the written value, an atomic behind a delete
+       finds nothing, and a lookup changes nothing.
+
 Program passes and verdict order
 --------------------------------
 
