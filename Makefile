@@ -91,6 +91,11 @@ $(FINAL_SOURCE)/stamp.$(FINAL_SOURCE_KEY):
 	bash eco/apply.sh final $(FINAL_SOURCE)
 	touch $@
 
+# the atomics run on copies of those sources with one planted fault each, every one of which it must fail
+.PHONY: check-bench-faults
+check-bench-faults: final-source
+	bash tests/cases/bench_faults.sh $(FINAL_SOURCE) build/bench-faults
+
 # synthesis
 $(TILE_STAMPS)/synth.$(SYNTH_KEY): | $(SOURCE_STAMP)
 	@test -f $(TILE_LIST) || { echo "$(TILE_LIST) is missing: the tile's RTL has not landed"; exit 1; }
