@@ -27,7 +27,53 @@
    localparam int SCRIPT_TILE = 2;
    localparam int COUNTER_TILE = 0;
  
-@@ -802,17 +807,33 @@
+@@ -345,6 +350,7 @@
+     bit csr_busy;
+     real csr_ack_time;
+     real core_reset_time;
++    real csr_reset_time;
+ 
+     // One four-phase access. A register-port reset abandons it (done stays 0); a core reset only delays it.
+     task csr_access(input bit write, input bit [19:0] addr, input bit [31:0] data,
+@@ -644,6 +650,7 @@
+ 
+     task csr_reset(real length_ns);
+       bus.csr_rst_n = 1'b0;
++      csr_reset_time = $realtime;
+       registers_csr_reset();
+       #(length_ns);
+       bus.csr_rst_n = 1'b1;
+@@ -691,8 +698,9 @@
+       bit taken = 0;
+       cycle++;
+ 
+-      // reset gating
+-      if (reset_acted && !bus.rst_n) begin
++      // Reset gating. A reset that falls in this very time step races this check, so the check 1 ps after
++      // the fall stands in for it.
++      if (reset_acted && !bus.rst_n && core_reset_time < $realtime) begin
+         if (bus.desc_ready !== 1'b0) fail("desc_ready is high in core reset");
+         if (bus.vout_valid !== 1'b0) fail("vout_valid is high in core reset");
+       end
+@@ -741,7 +749,8 @@
+       if (!bus.rst_n || !bus.csr_rst_n) csr_reset_since = 1;
+       if (!bus.rst_n) core_ready_csr_cycle = csr_cycle;
+       if (csr_reset_acted) begin
+-        if ((!bus.rst_n || !bus.csr_rst_n) && bus.csr_ack !== 1'b0) fail("csr_ack is high in reset");
++        if (((!bus.rst_n && core_reset_time < $realtime) || (!bus.csr_rst_n && csr_reset_time < $realtime)) && bus.csr_ack !== 1'b0)
++          fail("csr_ack is high in reset");
+         if (bus.csr_ack === 1'b1 && !csr_last_ack && bus.csr_req !== 1'b1) fail("csr_ack rose with no request");
+         if (bus.csr_ack === 1'b0 && csr_last_ack && bus.csr_req === 1'b1 && !csr_reset_since) fail("csr_ack fell while the request was high");
+       end
+@@ -790,6 +799,7 @@
+       csr_busy = 0;
+       csr_ack_time = 0;
+       core_reset_time = 0;
++      csr_reset_time = 0;
+       revision_id = ID_BASE;
+       seed = 1;
+       void'($value$plusargs("seed=%d", seed));
+@@ -802,17 +812,33 @@
        registers_csr_reset();
      endfunction
  
@@ -70,7 +116,7 @@
        void'($value$plusargs("limit_us=%f", limit_us));
        #(limit_us * 1000.0);
        fail($sformatf("watchdog: the run took over %0.0f us of simulated time", limit_us));
-@@ -823,13 +844,14 @@
+@@ -823,13 +849,14 @@
        fork watchdog(); join_none
        power_on();
        read_revision();
@@ -640,7 +686,20 @@
 +    endtask
 --- a/tb/ppe_tb_tests.svh
 +++ b/tb/ppe_tb_tests.svh
-@@ -1390,6 +1390,23 @@
+@@ -1246,9 +1246,10 @@
+       end
+     endtask
+ 
+-    // a random wait shorter than the span
++    // A random wait shorter than the span. It keeps 0.5% of the span clear of either end, because a reset
++    // that lands on a clock edge at the simulator's 1 ps resolution races the bench's checks at that edge.
+     task random_phase(real span_ns);
+-      real delay = span_ns * below(1000) / 1000.0 + 0.001;
++      real delay = span_ns * (0.005 + 0.99 * below(1000) / 1000.0);
+       #(delay);
+     endtask
+ 
+@@ -1390,6 +1391,23 @@
        send_all(packets, 5000, "looking up every bucket");
      endtask
  
@@ -664,7 +723,7 @@
      task test_reset_core();
        load_reset_programs();
        load_sweep_programs();
-@@ -1401,6 +1418,13 @@
+@@ -1401,6 +1419,13 @@
        random_phase(period_ns);
        core_reset_now(16);
        map_sweep(0);
@@ -678,7 +737,7 @@
        reset_core_traffic();
        reset_core_access();
        reset_core_pending();
-@@ -1762,6 +1786,14 @@
+@@ -1762,6 +1787,14 @@
          "reset_csr": test_reset_csr();
          "reset_min": test_reset_min();
          "random": test_random();
