@@ -134,7 +134,7 @@
  
 --- a/tb/ppe_tb_atomics.svh
 +++ b/tb/ppe_tb_atomics.svh
-@@ -0,0 +1,549 @@
+@@ -0,0 +1,551 @@
 +  // Map atomics of the final revision
 +
 +    // Atomic programs of four passes on the script tile. Pass p runs its opcode when bit 12+p of the length
@@ -547,7 +547,9 @@
 +      wait_cycles(10 + below(50));
 +      command.request_cycle = cycle;
 +      csr_write(REG_MAP_CMD, 32'(command.opcode) | (32'(SCRIPT_TILE) << 4));
-+      command.ack_cycle = cycle;
++
++      // the clk cycle in which csr_ack rose, or one before
++      command.ack_cycle = cycle - longint'($ceil(($realtime - csr_ack_time) / period_ns));
 +      csr_read(REG_MAP_STATUS, command.status);
 +      csr_read(REG_MAP_RESULT_LO, low_word);
 +      csr_read(REG_MAP_RESULT_HI, high_word);
@@ -558,7 +560,7 @@
 +      auto_expect = 1;
 +      for (int i = first_packet; i < accepted_list.size(); i++) packets.push_back(accepted_list[i]);
 +
-+      // packets taken well before the request go ahead of the command, those taken after the acknowledgement behind
++      // packets taken well before the request go ahead of the command, those taken once csr_ack rose behind
 +      high = packets.size();
 +      foreach (packets[i]) begin
 +        if (packets[i].accept_cycle + 12 < command.request_cycle) low = i + 1;
