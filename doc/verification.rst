@@ -374,6 +374,174 @@ seed 2 and 32 or less in the others, and 30 map commands with ``vout_ready`` hel
 at 35. No test can reach the logic of entries 35 to 47, so mutants 6, 31 and 104 change nothing at
 the ports.
 
+Final revision
+--------------
+
+The final revision's bench and model are the base ones with the patch ``eco/final_bench.patch``,
+which ``eco/apply.sh final`` applies after the RTL patch. ``make final-source`` writes the final RTL,
+macros, bench and model into ``build/final-source``, and the final tile's and top's design
+descriptions name that copy. The base bench and model are unchanged, so the base runs above still
+judge the base RTL.
+
+The patch makes these changes:
+
+* The model aborts a packet on map opcodes 14 and 15 in the final revision as well, as the interface
+  specification requires. It used to let them pass there. No base test met this, because the random
+  test draws opcodes 8 to 15 only in the base revision.
+* A new test, ``atomics``, described below.
+* ``reset_core`` fills every bucket of every tile after a core reset. Five keys of each bucket are
+  inserted on all four tiles and then looked up, so the first four must be there and the fifth must
+  have found its bucket full. A second core reset must then empty the full maps.
+* ``+test`` takes several test names with commas between them. They run one after another in one
+  simulation, with the sum of their watchdog budgets.
+* Random waits keep 0.5% of their span clear of either clock edge, and the gating checks at a clock
+  edge leave a reset that falls in that very time step to the check 1 ps after the fall. A random wait
+  of 0.8402 ns had put ``rst_n``'s fall on a ``clk`` edge at the simulator's 1 ps resolution, and
+  ``reset_core`` then failed in the sign-off command's coverage build while the plain build passed.
+  The base bench has the same race, which its own runs do not happen to hit.
+
+The sign-off command allows twelve runs, so ``reset_csr`` and ``reset_min`` share one run
+(``+test=reset_csr,reset_min``) and ``atomics`` takes the twelfth. We chose these two because both
+reset the register port and check the registers and verdicts after it, which is logic outside the
+tile, and because together they take no longer than apart (58 us of simulated time). Every base test
+still runs in the final set.
+
+The atomics test
+~~~~~~~~~~~~~~~~
+
+Four programs of four passes run on tile 2's map, with the flow hash as key, bytes 16 to 23 of the
+frame as operand and bytes 24 to 31 as comparand. Pass p runs its map opcode when bit 12+p of the
+length is set, records the map flag in bit p of R1 (the verdict's queue) and stores the destination
+register, the old value, at byte 32+8p. The passes run update, delete and two atomics, or update and
+three atomics, so that every atomic meets inserts and deletes. Two of the programs write the comparand
+in the map tile's own ALU step and two of them two tiles earlier. From the latencies of one and four
+passes the test measures the loop (33 cycles), and it plans every map operation into a slot of its own.
+A descriptor that is not taken in its planned cycle fails the test, and the model runs the passes in
+slot order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Part
+     - What it checks
+   * - Every cycle, one operation
+     - Each of the six atomics in 30 consecutive slots on one entry, after an insert two slots ahead
+       and before a read-back that changes nothing. Every old value and flag is in a verdict, and the
+       final value is read through ``MAP_CMD``. Fetch-add operands include all ones, so that carries
+       cross every bit. Compare-exchange gets the entry's value as comparand half the time, else a
+       word one bit off or unrelated.
+   * - Every cycle, mixed
+     - Each program twice, 30 consecutive slots on three keys of one bucket (one of them absent at
+       first) with a random pass in each, so updates, deletes and atomics of different kinds follow
+       each other on one entry.
+   * - Beside inserts and deletes
+     - For each atomic and each distance of 1 to 4 slots, one bucket: an insert then the atomic on
+       that key, into each of the four ways in turn, the atomic then a delete, the atomic on an absent
+       key then its insert, a delete then the atomic, an atomic on a neighbour beside an insert or
+       delete, and an insert into the full bucket. Read-backs follow.
+   * - Register port among atomics
+     - Eight commands (updates, deletes and a lookup) on the entry of 160 one-pass fetch-adds or
+       exchanges, one in every slot, which return the value before them. The command must fit one
+       place among the packets, after those taken more than 12 cycles before its request and before
+       those taken once ``csr_ack`` rose, such that every packet's verdict, the command's
+       ``MAP_STATUS`` and ``MAP_RESULT`` and the entries afterwards all follow that order.
+   * - Reserved opcodes
+     - Opcode 14 with predicate never, opcode 15 with its predicate false and true: the packet aborts,
+       the word's store and later map operations are dropped, an insert before it stays. Opcodes 4 to
+       7 change neither flag nor destination.
+
+At the end the test requires that each atomic ran in the slot right behind another operation on its
+entry and that compare-exchange both succeeded and failed on an entry it found. In the run of commit
+d17d532 below, the six atomics (fetch-add, and, or, xor, exchange, compare-exchange) found their entries 101,
+95, 98, 112, 86 and 115 times, and ran right behind another operation on the same entry 39, 40, 35, 41,
+34 and 43 times. Compare-exchange succeeded 56 times and failed 59 times. The eight commands fell after
+15 to 58 of their 160 packets.
+
+Results of the final revision
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/ppe_tile_final.toml --only design,bench,coverage,mutants -j 4 --out
+build/so-final-bench`` on commit d17d532, after ``make final-source``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Check
+     - Result
+   * - design
+     - pass, 14 of 14 items
+   * - bench
+     - pass, all twelve runs (``FIGURE mpps 595.4``), 26.2 s of simulation in all with the machine
+       at a load of about 20 (22.9 s in the run of commit 9cac6ac)
+   * - coverage
+     - pass, lines 100% (340 of 340), branches 100% (127 of 127) of the final tile's RTL
+   * - mutants
+     - pass, 29 of 30 over all modules (96.7%, the bar is 85%) and 17 of 20 in control logic
+       (85%, the bar is 70%), 3 more in control logic proved equivalent by the check and redrawn
+
+The first run of the same command, on commit 8ee1ac7 before the pair and fill tests above, had
+passed with 27 of 30 and 17 of 20. Its survivors 12 and 23 were then answered with tests:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - Mutant
+     - Change
+     - Result
+   * - 12
+     - Map: one bucket's reset leaves way 2 valid
+     - Killed by the fill after a core reset in ``reset_core``. The bucket then takes three new keys,
+       so the fourth lookup fails. Seen by hand on bucket 37
+   * - 23
+     - Map: an insert into way 2 three slots ahead does not stand in for the stale key word
+     - Killed by the pairs in ``atomics``, whose atomic three slots behind an insert into way 2 then
+       finds nothing. Seen by hand
+   * - 1
+     - Map: way 0's key memory is written on the falling edge
+     - Remains, equivalent. The word changes half a cycle early, so only a read at the next rising
+       edge of the same bucket sees it, and that read belongs to the operation three slots behind the
+       insert, whose compare for that way takes the key match registered in stage 4 instead of the
+       word
+   * - 98 (control)
+     - Tile: the stage-4 comparand select loads in every cycle, not only for a valid slot
+     - Remains, equivalent. An empty slot's select reaches the map only with its request low, so no
+       value is written. The check proved the same mutant on the register select (96) equivalent
+   * - 101 (control)
+     - Map: an update that finds a full bucket still counts as an insert
+     - Remains, equivalent. A full bucket has no free way, so that insert writes no key, no value
+       and no valid bit, and stands in for no later compare
+   * - 106 (control)
+     - Tile: the microcode memory reads in every cycle
+     - Remains, equivalent. Stage 2 decodes the word only for a packet or a microcode read, which
+       read it anyway; other slots ignore it
+
+The runs of commits 9cac6ac and d17d532 left the same four. The check could not finish its proof on
+them in the tile's netlist.
+
+The atomics run was seen to fail on five planted faults (``make check-bench-faults``, which applies
+each ``tests/cases/atomics_*.patch`` to a copy of ``build/final-source``, commit d17d532):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Fault
+     - First error
+   * - Distance-1 forwarding takes history 1 instead of rank 7
+     - the old value at byte 48 reads 0, expected the value written one slot before
+   * - Fetch-add without the carry from bit 31 into bit 32
+     - one byte of a returned old value is one too low
+   * - Compare-exchange compares bits 31:0 only
+     - the old value that the next compare-exchange returns, after one whose comparand was one bit
+       off in the high word wrongly wrote
+   * - Opcode 15 does not abort
+     - the packet leaves with its queue and stores instead of aborted
+   * - The model's compare-exchange always writes (the bench, not the RTL, is wrong)
+     - old values of later operations differ from the model's
+
 Limits
 ------
 
@@ -383,8 +551,13 @@ These cases are not checked, or checked less than the rest:
   a recirculation queue holding more than a few contexts are not reached. The backpressure test fills
   the loop with ``vout_ready`` low (``STATUS`` reads 33) and checks only that every verdict is exact
   afterwards.
-* The final revision was run from a copy of the RTL with its patch applied, outside the sign-off
-  command. There the random runs use the atomics and the maps run adds fetch-adds on one entry.
+* The final revision's sign-off above covers design, bench, coverage and mutants of the tile. Its
+  gate-level runs and the top's configuration (``signoff/ppe_final.toml``) were not run here.
+* The atomics test keys its map operations on 16-bit flow hashes. Atomics on 64-bit keys run only in
+  the ``maps`` run's fetch-adds.
+* A register-port command among atomics is held behind the packets taken more than 12 cycles before
+  the bench raised its request, which is looser than the rise of ``csr_req`` that the specification
+  names. The fetch-adds and exchanges around it still fix its place to one packet.
 * Gate-level runs were not made here. They are the sign-off command's, from the synthesized and the
   final netlists.
 * Changing ``START_ADDR``, ``PASS_LIMIT`` or ``abort_all`` between a descriptor's acceptance and its
