@@ -45,6 +45,13 @@ package ppe_tb_pkg;
   localparam real CSR_HALF_NS = 2.5;
   localparam real CORE_GHZ = 1.19;
 
+  // in-flight bound of the design, and the descriptors on either side of the in-flight table:
+  // input and extractor registers, three fresh and four held ahead of the grant, seven output
+  // credits behind the release
+  localparam int IN_FLIGHT_BOUND = 35;
+  localparam int AHEAD_OF_GRANT = 9;
+  localparam int BEHIND_RELEASE = VERDICT_FIFO + 1;
+
   // verdict flow control
   localparam int READY_HIGH = 0;
   localparam int READY_LOW = 1;
@@ -173,6 +180,8 @@ package ppe_tb_pkg;
 
     task finish_run();
       $display("%0d descriptors taken, %0d verdicts checked, %0d cycles", arrivals, verdicts_checked, cycle);
+      $display("at most %0d descriptors taken and not returned, in-flight bound at %0d", outstanding_peak,
+               IN_FLIGHT_BOUND + AHEAD_OF_GRANT + BEHIND_RELEASE);
       if (errors == 0) begin
         $display("BENCH PASS");
       end else begin
@@ -218,6 +227,8 @@ package ppe_tb_pkg;
     longint aborts_taken;
     bit reset_acted;
     bit csr_reset_acted;
+    bit bound_reported;
+    int outstanding_peak;
 
     // verdict flow control
     int ready_mode;
@@ -719,6 +730,16 @@ package ppe_tb_pkg;
         if (send_queue.size() > 0) accept(send_queue.pop_front());
         taken = 1;
       end
+
+      // in-flight bound
+      if (outstanding.num() > outstanding_peak) outstanding_peak = outstanding.num();
+      // Descriptors taken and not yet returned that the buffers on either side cannot hold must be
+      // in the table. The count is a lower bound, so it fails only on a real excess, once per run.
+      if (outstanding.num() - AHEAD_OF_GRANT - BEHIND_RELEASE > IN_FLIGHT_BOUND && !bound_reported) begin
+        fail($sformatf("in-flight bound: %0d descriptors taken and not returned, so at least %0d in flight, over %0d",
+                       outstanding.num(), outstanding.num() - AHEAD_OF_GRANT - BEHIND_RELEASE, IN_FLIGHT_BOUND));
+        bound_reported = 1;
+      end
       if (bus.desc_valid !== 1'b1 || taken) begin
         if (send_queue.size() > 0 && send_queue[0].offer_cycle <= cycle + 1) begin
           bus.desc_valid <= 1'b1;
@@ -781,6 +802,8 @@ package ppe_tb_pkg;
       aborts_taken = 0;
       reset_acted = 0;
       csr_reset_acted = 0;
+      bound_reported = 0;
+      outstanding_peak = 0;
       ready_mode = READY_HIGH;
       ready_param = 2;
       last_hold = 0;

@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-build=build/tb
+build=${BENCH_BUILD:-build/tb}
 mkdir -p "$build"
 
 declare -A runs=(
@@ -32,7 +32,7 @@ shift || true
 # the simulator, as the sign-off command builds the bench
 if [ ! -x "$build/obj/bench" ] || [ -n "$(find rtl macros model tb -newer "$build/obj/bench" -name '*.sv*' -print -quit)" ]; then
   verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j 4 -CFLAGS -O1 \
+    --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -j "${BENCH_JOBS:-4}" -CFLAGS -O1 \
     --top-module ppe_tb -Irtl -Imodel -Itb --Mdir "$build/obj" -o bench \
     macros/*.sv $(cat "${FILE_LIST:-rtl/ppe.f}") model/ppe_model_pkg.sv tb/ppe_tb.sv > "$build/build.log" 2>&1 \
     || { grep -m5 '%Error' "$build/build.log"; exit 1; }
