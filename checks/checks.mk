@@ -107,3 +107,10 @@ xcheck-top-fault: $(CHECKS_CELLS)
 	$(CHECKS_ENV) bash checks/xcheck.sh top $$work $(CHECKS_TILE_NETLIST) $$work/ppe.v $(CHECKS_REV) > $$work/check.log 2>&1; \
 	sh checks/expect_failure.sh $@ $$? $$work/report.txt '^FAIL vout_valid:' \
 	  '^FAIL (vout_valid|verdicts|verdict data|csr_rdata|simulation|xcheck top):'
+
+# the top-level testbench on a copy of the RTL whose head grants new packets ahead of the
+# recirculating candidate: the in-flight bound of 35 is exceeded and the bench must say so
+.PHONY: bench-bound-fault
+bench-bound-fault:
+	@bash checks/bench_fault.sh $@ build/bench-fault/inflight tests/cases/inflight_bound_broken.patch workload \
+	  '^FAIL in-flight bound:' '^FAIL in-flight bound:'
