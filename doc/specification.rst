@@ -177,13 +177,95 @@ Latency and throughput
      - 40 (limit 44)
 
 From tile 3's output register a context reaches the head's recirculation candidate register in at
-most 4 cycles. The loop from a grant to the same context's next grant is about 35 cycles, so at
-full rate with two passes each about 35 packets are in flight, inside the table's 48.
+most 4 cycles. The loop from a grant to the same context's next grant is 33 cycles through the
+queue's bypass and 35 through its memory, so at full rate with two passes each about 33 packets are
+in flight, below the bound derived in the next section.
 
 One slot a cycle is 1.19 G slots/s. A 64-byte frame on 400GbE takes 84 bytes of line time (with
 preamble and inter-frame gap), which is 595 Mpps. With every packet recirculated once, that needs
 exactly one slot per cycle, so the head must grant in every cycle that has work waiting. The
 testbench's workload run measures this as ``FIGURE mpps``.
+
+In-flight and queue bounds
+--------------------------
+
+The in-flight table has 48 entries and the recirculation queue 64 contexts, but the head's priority
+keeps both far from full. A packet holds its entry from its grant until it leaves tile 3, and all
+that time its context sits in a register of the loop or in the queue. From the grant register to
+the exit register the loop has 32 registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Count
+   * - Grant register
+     - 1
+   * - Dispatch register
+     - 1
+   * - Tiles 0 to 3, seven ranks each
+     - 28
+   * - Turn register
+     - 1
+   * - Exit register
+     - 1
+
+A context that goes around again passes from the exit register straight into the candidate register
+when the queue is empty. Otherwise it is written into the queue's memory, read into the prefetch
+register, and moved on into the candidate register when that frees. It is granted again 33 cycles
+after its last grant through the bypass, and 35 cycles or more through the memory.
+
+The head grants a new packet, fresh or held, only in a cycle with no register-port command and an
+empty candidate register, because a recirculating context comes first. In such a cycle the queue's
+memory and prefetch register hold at most two contexts. The candidate register can be empty while
+contexts wait only if the prefetch register was empty in the cycle before with the memory not
+empty. That happens only in the cycle after a context was written into an empty memory, since in
+every other cycle the read keeps the prefetch register filled. So the memory held one context,
+which has now moved into the prefetch register, and at most one more has arrived behind it.
+
+At a grant, then, the packets in flight fill at most the 32 registers and those two places in the
+queue, so at most 34 entries are taken. The new packet takes the lowest free entry, entry 34 at
+the highest, and no more than 35 packets are ever in flight. Entries 35 to 47 are never allocated.
+The bound holds for every program and number of passes, because it counts places in the loop.
+
+Between grants the queue can hold more. The candidate register waits only for a register-port
+command, and there is never more than one command slot in the loop, because the register block
+waits for a command's result before it takes the next access. A command granted while a context
+waits adds one context to the queue. Its slot reaches the exit register 32 cycles later and
+queues nothing, which takes that context off again. Counting from the last cycle with an empty
+candidate register, the memory and the prefetch register therefore hold at most three contexts,
+and four with the candidate register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Bound
+   * - Packets in flight
+     - 35 (entries 0 to 34)
+   * - Queue memory and prefetch register, when the candidate register is empty
+     - 2
+   * - Queue memory and prefetch register
+     - 3
+   * - Queue memory, prefetch and candidate registers
+     - 4
+
+The testbench reaches each of these figures (PPE verification, In-flight and queue bounds).
+
+The table and the queue are built in full all the same. The requirements ask for 48 entries and 64
+contexts, and the PPE interface specification (Program passes and verdict order) allows 48 packets
+in flight. With 64 contexts the queue cannot overflow whatever the head does, so its safety does
+not rest on the arbitration. The bounds above do. A head that let new packets in ahead of
+recirculating ones would fill all 48 entries and queue 17 contexts, as the deliberate test bug of
+the in-flight check shows (PPE verification, In-flight and queue bounds). Every register added to
+the loop raises the in-flight bound by one, so an eighth rank in each tile to meet timing would
+raise it to 39, and the 13 spare entries leave room for such a change.
+
+The in-flight bound can be seen at the ports, and the testbench checks it there. The queue bounds
+cannot. The ports show neither grants nor passes, and ``STATUS`` counts only the packets in flight
+and the descriptors held, so the queue's depth changes nothing that a testbench sees as long as the
+in-flight bound holds. They rest on the derivation above and on the measurement in the
+verification document. The queue's own assertion checks only that it never holds more than 48.
 
 Clocks, resets and test
 -----------------------

@@ -76,9 +76,20 @@ Checks in every run
    * - Every descriptor gets its verdict before the test moves on, and the run ends before its
        watchdog (100 to 400 us of simulated time)
      - Program passes and verdict order: every packet leaves in bounded time
+   * - Descriptors taken and not yet returned never exceed 51
+     - In-flight and queue bounds of the design specification: at most 35 packets in flight
 
 The 30-cycle bound is 150 ns. 60 ``clk`` cycles take 50 ns and the two crossings about 10
 ``csr_clk`` cycles (50 ns), so the bound leaves half as much again for the word "about".
+
+The in-flight check is the only one taken from the design specification rather than the interface.
+The bench cannot see the table, so it counts descriptors taken and not yet returned. Of those,
+at most 9 can wait ahead of the grant (the input and extractor registers, three in the fresh buffer
+and four held) and at most 7 behind the release, one for each output credit. The rest are in the
+table, so a count above 35 + 9 + 7 = 51 proves more than 35 in flight. The count is a lower bound
+of the table's, so the check can never fire on a design that keeps the bound, but it misses an
+excess while the buffers on either side are not full. It reports once per run, and the run's log
+gives the highest count seen.
 
 Runs and tests
 --------------
@@ -362,27 +373,80 @@ in-flight table's logic for each entry, so four of them act on a single entry.
        ``make signoff`` of commit ed8f696 set mutant 25 aside in the same way and reported
        survivors 6, 16, 31, 104 and 106
 
-Entries 35 to 47 of the in-flight table are never allocated. A new packet, fresh or held, is granted
-only in a cycle in which the recirculation queue's candidate register is empty, and it takes the
-lowest free entry. In such a cycle every packet in flight sits in one of the 32 registers from the
-grant register to the exit register, or in the queue. The candidate register can be empty while the
-queue holds contexts only just after the queue's memory ran empty, and the queue then holds two at
-most, one in its memory and one in its prefetch register. So at most 34 entries are taken at a grant,
-the new packet gets entry 34 at the highest, and no more than 35 packets are ever in flight. A copy of
-the RTL that recorded the highest entry allocated gave 34 in the ``csr`` run, 33 in ``random`` with
-seed 2 and 32 or less in the others, and 30 map commands with ``vout_ready`` held low and 100 descriptors waiting held the count
-at 35. No test can reach the logic of entries 35 to 47, so mutants 6, 31 and 104 change nothing at
-the ports.
+Entries 35 to 47 of the in-flight table are never allocated, as the design specification derives
+(In-flight and queue bounds) and the measurement below confirms. No test can reach the logic of
+those entries, so mutants 6, 31 and 104 change nothing at the ports.
+
+In-flight and queue bounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These runs were made at commit 1772a4e with ``BENCH_JOBS=2`` (the simulator's build on two
+threads). ``BENCH_JOBS=2 tb/run.sh all`` passes all twelve runs with the in-flight check in place.
+The highest count of descriptors taken and not returned, against the check's limit of 51, was 47
+in ``csr``, 45 in ``backpressure`` and the three reset runs, 42 in ``workload``, 41 in ``maps`` and
+``random`` with seed 2, 40 in ``order``, ``abort`` and ``checksum``, and 34 in ``random`` with seed 1.
+
+``BENCH_JOBS=2 make bench-bound-fault`` builds the bench on a copy of the RTL with
+``tests/cases/inflight_bound_broken.patch``, a deliberate bug by which the head grants new packets
+ahead of the recirculating candidate, and runs ``workload``. It passes because the bench fails on
+the in-flight check alone (about 65 s):
+
+.. code-block:: text
+
+   PASS bench-bound-fault: the check failed as it must:
+   FAIL in-flight bound: 52 descriptors taken and not returned, so at least 36 in flight, over 35
+
+With the same bug all twelve runs were made too. Six fail (``workload``, ``backpressure``,
+``csr`` and the three reset runs), each with the in-flight check as its only error, and the other
+six pass.
+
+The table and queue figures come from ``tb/run.sh all`` on copies of the RTL with two monitors
+added, which were not kept: one in the in-flight table recording its count and the highest entry
+allocated, and one in the recirculation queue recording the contexts in its memory and prefetch
+register, with the candidate register, and in cycles with the candidate register empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - Quantity
+     - Bound
+     - Highest
+     - Where
+   * - Packets in flight
+     - 35
+     - 35
+     - ``csr`` (entry 34). ``random`` seed 2 reaches 34, the others 33 or less
+   * - Queue memory and prefetch register, candidate register empty
+     - 2
+     - 2
+     - ``csr`` and ``random`` seed 2. The others 0
+   * - Queue memory and prefetch register
+     - 3
+     - 3
+     - ``csr``. ``random`` seed 2 reaches 2
+   * - Queue memory, prefetch and candidate registers
+     - 4
+     - 4
+     - ``csr``. ``random`` seed 2 reaches 3
+
+With the deliberate bug the table reaches all 48 entries in the six failing runs and the queue
+holds up to 17 contexts with its candidate register (``csr``), while the six passing runs stay at
+30 or fewer in flight. So the check missed no run in which the bound was broken.
 
 Limits
 ------
 
 These cases are not checked, or checked less than the rest:
 
-* The in-flight table never holds more than 35 packets (see Mutants above), so a full table of 48 and
-  a recirculation queue holding more than a few contexts are not reached. The backpressure test fills
+* The in-flight table never holds more than 35 packets and the recirculation queue never more than
+  four contexts, so a full table of 48 and a deep queue are not reached. The backpressure test fills
   the loop with ``vout_ready`` low (``STATUS`` reads 33) and checks only that every verdict is exact
   afterwards.
+* The in-flight check sees an excess only while the buffers ahead of the grant and behind the release
+  are full, and the queue bounds cannot be checked at the ports at all (design specification,
+  In-flight and queue bounds). The queue's figures come from the monitored copy above, not from a
+  check that runs every time.
 * The final revision was run from a copy of the RTL with its patch applied, outside the sign-off
   command. There the random runs use the atomics and the maps run adds fetch-adds on one entry.
 * Gate-level runs were not made here. They are the sign-off command's, from the synthesized and the
