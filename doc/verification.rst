@@ -41,7 +41,9 @@ and plus or minus 2 ps of jitter on each half period, so its edges sweep across 
 uses a random generator of its own, seeded by ``+seed``, so a run repeats exactly whatever the
 simulator's seed. While ``desc_valid`` or ``csr_req`` is low, the other inputs of that interface
 carry random values, and a read carries random write data. ``tb/run.sh NAME`` (or ``all``) builds
-the bench as the sign-off command does, in ``build/tb``, and runs it.
+the bench as the sign-off command does, in ``build/tb``, and runs it. ``BENCH_BUILD`` moves the
+build, ``BENCH_JOBS`` sets the threads of the simulator's build (4 unless given), and
+``FILE_LIST`` names another list of RTL files, such as that of a patched copy.
 
 Checks in every run
 -------------------

@@ -112,6 +112,7 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
+| `make bench-bound-fault` | the testbench on a copy of the RTL with a deliberate bug that breaks the in-flight bound of 35, which must fail on the bench's in-flight check alone |
 
 Tools needed: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed
 off), the OpenROAD flow scripts with the ASAP7 platform, Verilator, OpenROAD for pictures, and the
