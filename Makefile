@@ -52,7 +52,7 @@ ROUTE_KEY := $(call key,,$(CTS_KEY))
 FINAL_KEY := $(call key,,$(ROUTE_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh,$(PLACE_KEY) $(EQUIVALENCE_VERSION))
 
-.PHONY: synth-tile floorplan-tile gplace-tile place-tile cts-tile route-tile final-tile check-tile equiv-tile picture-tile ci-tile clean-tile
+.PHONY: synth-tile floorplan-tile gplace-tile place-tile cts-tile route-tile final-tile check-tile equiv-tile picture-tile picture-tile-units ci-tile clean-tile
 
 synth-tile: $(TILE_STAMPS)/synth.$(SYNTH_KEY)
 floorplan-tile: $(TILE_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -63,6 +63,7 @@ route-tile: $(TILE_STAMPS)/route.$(ROUTE_KEY)
 final-tile: $(TILE_STAMPS)/final.$(FINAL_KEY)
 equiv-tile: $(TILE_STAMPS)/equiv.$(EQUIV_KEY)
 picture-tile: $(TILE_BUILD)/placed.png
+picture-tile-units: $(TILE_BUILD)/tile_units.png
 
 # final revision's sources
 ifeq ($(REV),final)
@@ -156,6 +157,22 @@ $(TILE_STAMPS)/equiv.$(EQUIV_KEY): | $(TILE_STAMPS)/place.$(PLACE_KEY)
 
 $(TILE_BUILD)/placed.png: $(TILE_STAMPS)/place.$(PLACE_KEY)
 	$(call draw_picture,$(TILE_RESULTS)/3_place.def,$@)
+
+# routed tile with its cells coloured by unit; PICTURE_TILE_DEF can name another build's final DEF
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_TILE_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PICTURE_LEF_DIR)/fakeregfile_128x64.lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef
+
+$(TILE_RESULTS)/6_final.def: | $(TILE_STAMPS)/final.$(FINAL_KEY)
+
+$(TILE_BUILD)/tile_units.png: $(PICTURE_TILE_DEF) flow/common/picture.py
+	@mkdir -p $(@D)
+	PICTURE_LEVEL=tile PICTURE_DEF=$(PICTURE_TILE_DEF) PICTURE_LEFS="$(PICTURE_TILE_LEFS)" PICTURE_PNG=$@ \
+	  $(PICTURE_PYTHON) flow/common/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
 
 # CI: through global placement with scan stitching, the checks, then the equivalence of that netlist
 ci-tile: gplace-tile

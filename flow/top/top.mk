@@ -247,11 +247,18 @@ top-ci:
 	  check-floorplan-fault check-floorplan-top check-floorplan-tile
 
 
-# picture of the routed top, as in the README
-$(TOP_DIR)/routed.png: $(TOP_DIR)/final/ppe.gds
-	PICTURE_DEF=$(TOP_DIR)/final/ppe.def PICTURE_LEFS="$(TOP_CHECK_LEFS) $(TOP_VIEWS)/ppe_tile.lef" \
-	PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init flow/top/picture.tcl > $@.log 2>&1
-	test -s $@
+# picture of the routed top with its cells coloured by unit, as in the README
+# PICTURE_TOP_DEF and PICTURE_TOP_TILE_LEF can name another build's final DEF and tile abstract.
+PICTURE_TOP_DEF ?= $(TOP_DIR)/final/ppe.def
+PICTURE_TOP_TILE_LEF ?= $(TOP_VIEWS)/ppe_tile.lef
+
+$(TOP_DIR)/final/ppe.def: $(TOP_DIR)/final/ppe.gds
+
+$(TOP_DIR)/top_units.png: $(PICTURE_TOP_DEF) flow/common/picture.py
+	@mkdir -p $(@D)
+	PICTURE_LEVEL=top PICTURE_DEF=$(PICTURE_TOP_DEF) PICTURE_LEFS="$(TOP_CHECK_LEFS) $(PICTURE_TOP_TILE_LEF)" \
+	PICTURE_PNG=$@ $(PICTURE_PYTHON) flow/common/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
 
 .PHONY: picture-top
-picture-top: $(TOP_DIR)/routed.png
+picture-top: $(TOP_DIR)/top_units.png
