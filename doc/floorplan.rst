@@ -8,6 +8,16 @@ west, so tile 3's exit faces the recirculation memories and the head in the west
 tiles' south edges, with their clock, reset and scan pins, face the row channel, as those of the
 north row do.
 
+.. figure:: images/top_units.png
+   :width: 100%
+   :alt: Routed top with its cells coloured by unit
+
+   The routed top of commit ed8f696 (``make signoff``), drawn by ``make picture-top``
+   (``flow/common/picture.py``). Registers take their unit from their names, and every other cell
+   the unit of the register or memory it feeds, so part of the logic that reads the in-flight table
+   shows in the colours of the exit and the verdict unit north of the keep-out. The grey cells are
+   the turn register, the reset synchronizers and the clock and scan enable trees.
+
 Every size below follows from the tile's outline (123.714 x 150.120 um, fixed at RTL freeze). The
 script ``flow/top/outline.tcl`` computes the die, the tile sites and the keep-out from the tile's
 LEF, so a change of the tile's outline moves the whole top with it.

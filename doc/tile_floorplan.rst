@@ -7,6 +7,18 @@ between them, and the microcode memory sits in the north-west corner, next to th
 reads it. The context crosses both columns over the memories on M6 and through the gaps between
 them on M2 and M4. The settings are in ``flow/tile/config.mk`` and the hooks beside it.
 
+.. figure:: images/tile_units.png
+   :width: 100%
+   :alt: Routed tile with its cells coloured by unit
+
+   The routed ``base`` tile of commit ed8f696 (``make signoff``), drawn by ``make
+   picture-tile-units`` (``flow/common/picture.py``). Registers take their unit from their names.
+   Every other cell takes the unit of the register or memory it feeds, except the store merge and
+   write-back in front of rank 5, which go with the store and ALU registers that feed them, and the
+   header load, which goes with load and store. The context ranks fill most of the tile, the ALU
+   sits west of the key column, and the map spine runs between the columns, with its entry valid
+   flags in the south-west corner.
+
 Outline
 -------
 

@@ -8,11 +8,11 @@ loads microcode and reads and writes the per-tile hash maps through a register p
 built in ASAP7 for 1.19 GHz at the slow corner, with four hardened `ppe_tile` partitions and 48
 SRAMs.
 
-![Routed top](doc/images/top_routed.png)
+![Routed top, cells coloured by unit](doc/images/top_units.png)
 
-The routed top (commit ed8f696, `make signoff`; drawn by `make picture-top`): the four tiles in
-the U fold, the keep-out west of the tile array with the recirculation memories below it, and the
-top's M7 wiring in the west and east columns.
+The routed top of commit ed8f696 (`make signoff`), drawn by `make picture-top`: the top's own cells
+coloured by unit around the four tiles in the U fold, with the keep-out and the recirculation
+memories in the west column and the output stage in the east column.
 
 ## Status
 
@@ -110,13 +110,14 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make ir-top ir-fault` | the own static drop check of the top from the bumps, with the tile current spread along its pins, and its failing case |
 | `make check-revisions-tile check-revisions-fault` | holds the final revision's routed tile to the base tile's outline, pins and memory sites, and fails on a moved memory; `make signoff REV=final` runs both |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
+| `make picture-top picture-tile-units` | the routed top and tile with their cells coloured by unit (`doc/images/`) |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
 
 Tools needed: the `signoff` command (the project's sign-off; only `SIGNOFF PASS` counts as signed
-off), the OpenROAD flow scripts with the ASAP7 platform, Verilator, OpenROAD for pictures, and the
-team's synthesis, place-and-route and equivalence tools, which `tools/README.rst` names with their
-versions and the steps they run. `make model` needs rumur.
+off), the OpenROAD flow scripts with the ASAP7 platform, Verilator, OpenROAD and KLayout's Python
+module for pictures, and the team's synthesis, place-and-route and equivalence tools, which
+`tools/README.rst` names with their versions and the steps they run. `make model` needs rumur.
 
 ## Layout of the repository
 
