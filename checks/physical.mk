@@ -243,27 +243,45 @@ ir-fault:
 	CHECK_WORK=$(PHYS_OUT)/fault/ir $(PHYS_OPENROAD) checks/ir_top.tcl > $(PHYS_OUT)/fault/ir.log 2>&1; \
 	status=$$?; $(call phys_expect,ir-fault,$(PHYS_OUT)/fault/ir.log,$$status,^FAIL ir: VDD drop .* above)
 
-# The final revision in the base revision's outline, pins and memory sites (tile level)
+# The final revision in the base revision's outline, pins and macro sites, at both levels
 PHYS_REVISIONS_OUT ?= build/checks-phys/revisions
 PHYS_BASE_TILE_DEF ?= build/tile-base/layout/results/6_final.def
 PHYS_FINAL_TILE_DEF ?= build/tile-final/layout/results/6_final.def
+PHYS_BASE_TOP_DEF ?= build/top-base/final/ppe.def
+PHYS_FINAL_TOP_DEF ?= build/top-final/final/ppe.def
 PHYS_TILE_MACROS = fakeram7_.*|fakeregfile_.*
+PHYS_TOP_MACROS = ppe_tile|fakeregfile_.*
 
-.PHONY: check-revisions-tile check-revisions-fault
+.PHONY: check-revisions check-revisions-tile check-revisions-top check-revisions-fault
+check-revisions: check-revisions-tile check-revisions-top
+
 check-revisions-tile:
 	@mkdir -p $(PHYS_REVISIONS_OUT)
 	@python3 checks/revision_compare.py $(PHYS_BASE_TILE_DEF) $(PHYS_FINAL_TILE_DEF) '$(PHYS_TILE_MACROS)' \
 	  > $(PHYS_REVISIONS_OUT)/tile.txt; status=$$?; cat $(PHYS_REVISIONS_OUT)/tile.txt; exit $$status
 
-# One memory of the base tile moved by a row must fail the comparison.
+check-revisions-top:
+	@mkdir -p $(PHYS_REVISIONS_OUT)
+	@python3 checks/revision_compare.py $(PHYS_BASE_TOP_DEF) $(PHYS_FINAL_TOP_DEF) '$(PHYS_TOP_MACROS)' \
+	  > $(PHYS_REVISIONS_OUT)/top.txt; status=$$?; cat $(PHYS_REVISIONS_OUT)/top.txt; exit $$status
+
+# revision_fault NAME,EDIT,BASE_DEF,MACROS,EXPECTED: the base DEF against a copy with one edit, which
+# must fail the comparison on the line EXPECTED
+define revision_fault
+@mkdir -p $(PHYS_REVISIONS_OUT)/fault
+@awk -f tests/cases/$(2) $(3) > $(PHYS_REVISIONS_OUT)/fault/$(1).def
+@python3 checks/revision_compare.py $(3) $(PHYS_REVISIONS_OUT)/fault/$(1).def '$(4)' \
+  > $(PHYS_REVISIONS_OUT)/fault/$(1).log 2>&1; status=$$?; \
+cat $(PHYS_REVISIONS_OUT)/fault/$(1).log; \
+if [ $$status -eq 0 ]; then echo "check-revisions-fault: $(1): the check passed a bad input"; exit 1; fi; \
+if grep -q '^FAIL inputs' $(PHYS_REVISIONS_OUT)/fault/$(1).log; then echo "check-revisions-fault: $(1): the check could not read its inputs"; exit 1; fi; \
+grep -q '$(5)' $(PHYS_REVISIONS_OUT)/fault/$(1).log \
+  || { echo "check-revisions-fault: $(1): the check failed, but not on the edit"; exit 1; }; \
+echo "check-revisions-fault: $(1): the check failed on the edit, as it must"
+endef
+
+# A tile memory moved by a row, a top pin moved by a track, the top's die widened by a site
 check-revisions-fault:
-	@mkdir -p $(PHYS_REVISIONS_OUT)/fault
-	@awk -f tests/cases/revision_macro_moved.awk $(PHYS_BASE_TILE_DEF) > $(PHYS_REVISIONS_OUT)/fault/moved.def
-	@python3 checks/revision_compare.py $(PHYS_BASE_TILE_DEF) $(PHYS_REVISIONS_OUT)/fault/moved.def '$(PHYS_TILE_MACROS)' \
-	  > $(PHYS_REVISIONS_OUT)/fault/compare.log 2>&1; status=$$?; \
-	cat $(PHYS_REVISIONS_OUT)/fault/compare.log; \
-	if [ $$status -eq 0 ]; then echo "check-revisions-fault: the check passed a bad input"; exit 1; fi; \
-	if grep -q '^FAIL inputs' $(PHYS_REVISIONS_OUT)/fault/compare.log; then echo "check-revisions-fault: the check could not read its inputs"; exit 1; fi; \
-	grep -q '^FAIL macros: u_map.u_key_way0.u_macro differs' $(PHYS_REVISIONS_OUT)/fault/compare.log \
-	  || { echo "check-revisions-fault: the check failed, but not on the moved memory"; exit 1; }; \
-	echo "check-revisions-fault: the check failed on the moved memory, as it must"
+	$(call revision_fault,macro_moved,revision_macro_moved.awk,$(PHYS_BASE_TILE_DEF),$(PHYS_TILE_MACROS),^FAIL macros: u_map.u_key_way0.u_macro differs)
+	$(call revision_fault,pin_moved,revision_pin_moved.awk,$(PHYS_BASE_TOP_DEF),$(PHYS_TOP_MACROS),^FAIL pins: desc_valid differs)
+	$(call revision_fault,outline_changed,revision_outline_changed.awk,$(PHYS_BASE_TOP_DEF),$(PHYS_TOP_MACROS),^FAIL outline:)

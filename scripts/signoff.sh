@@ -48,14 +48,14 @@ step clock_arrival make skew-tile skew-top REV=$rev
 step flat_timing make flat-timing REV=$rev
 step ir_top make ir-top REV=$rev
 
-# the final revision in the base revision's outline, pins and memory sites, and that check on a
-# moved memory, where it must fail (the base revision's layout must exist)
+# the final revision in the base revision's outline, pins and macro sites at both levels, and that check on
+# a moved pin, memory and outline, where it must fail (the base revision's layout must exist)
 if [ "$rev" = final ]; then
-  step revisions make check-revisions-tile check-revisions-fault
+  step revisions make check-revisions check-revisions-fault
 fi
 
 # each own check once on its bad input, where it must fail
-step own_check_faults make checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
+step own_check_faults make bench-bound-fault checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]
