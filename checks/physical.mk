@@ -215,34 +215,6 @@ flat-timing-fault: $(PHYS_TILE_ESTIMATE) $(PHYS_TOP_ESTIMATE)
 	  $(PHYS_FLAT_TIMER) checks/flat_timing.tcl > $(PHYS_OUT)/fault/flat-timing.log 2>&1; \
 	status=$$?; $(call phys_expect,flat-timing-fault,$(PHYS_OUT)/fault/flat-timing.log,$$status,^FAIL setup: func at ss)
 
-# static IR drop of the top, from the bumps to the tiles' supply pins
-# The power list belongs to the sign-off run's own layout, so that layout is the default.
-PHYS_IR_DEF ?= $(PHYS_TOP_SIGNOFF)/layout/final.def
-PHYS_IR_PIECE ?= 5.4
-PHYS_IR_INPUTS = CHECK_LEFS="$(PHYS_CELL_LEFS) $(PHYS_MEMORY_LEFS)" CHECK_TILE_LEF=$(PHYS_TILE_LEF) \
-                 CHECK_POWER=$(PHYS_TOP_SIGNOFF)/power/instances.tsv CHECK_TILE_REPORT=$(PHYS_TILE_SIGNOFF)/report.json
-
-.PHONY: ir-top ir-fault
-
-# The tiles' pins cut into pieces, then once more whole for comparison.
-ir-top:
-	@mkdir -p $(PHYS_OUT)/ir-top
-	@$(PHYS_IR_INPUTS) CHECK_DEF=$(PHYS_IR_DEF) CHECK_PIECE=$(PHYS_IR_PIECE) CHECK_WORK=$(PHYS_OUT)/ir-top/split \
-	  $(PHYS_OPENROAD) checks/ir_top.tcl > $(PHYS_OUT)/ir-top.log 2>&1; status=$$?; \
-	$(PHYS_IR_INPUTS) CHECK_DEF=$(PHYS_IR_DEF) CHECK_PIECE=0 CHECK_WORK=$(PHYS_OUT)/ir-top/unsplit \
-	  $(PHYS_OPENROAD) checks/ir_top.tcl >> $(PHYS_OUT)/ir-top.log 2>&1 || status=1; \
-	$(PHYS_REPORT_LINES) $(PHYS_OUT)/ir-top.log | tee $(PHYS_OUT)/ir-top.txt; exit $$status
-
-# Every M8 strap of VDD but the lowest is taken out, so the bumps reach the M7 straps along one row.
-ir-fault:
-	@mkdir -p $(PHYS_OUT)/fault
-	@test -r $(PHYS_IR_DEF) || { echo "ir-fault: cannot read $(PHYS_IR_DEF)"; exit 1; }
-	@awk -f tests/cases/ir_vdd_m8_cut.awk $(PHYS_IR_DEF) $(PHYS_IR_DEF) > $(PHYS_OUT)/fault/ir_vdd_m8_cut.def
-	@! cmp -s $(PHYS_IR_DEF) $(PHYS_OUT)/fault/ir_vdd_m8_cut.def || { echo "ir-fault: the edit changed nothing"; exit 1; }
-	@$(PHYS_IR_INPUTS) CHECK_DEF=$(PHYS_OUT)/fault/ir_vdd_m8_cut.def CHECK_PIECE=$(PHYS_IR_PIECE) CHECK_NETS=VDD \
-	CHECK_WORK=$(PHYS_OUT)/fault/ir $(PHYS_OPENROAD) checks/ir_top.tcl > $(PHYS_OUT)/fault/ir.log 2>&1; \
-	status=$$?; $(call phys_expect,ir-fault,$(PHYS_OUT)/fault/ir.log,$$status,^FAIL ir: VDD drop .* above)
-
 # The final revision in the base revision's outline, pins and macro sites, at both levels
 PHYS_REVISIONS_OUT ?= build/checks-phys/revisions
 PHYS_BASE_TILE_DEF ?= build/tile-base/layout/results/6_final.def

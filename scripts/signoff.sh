@@ -33,7 +33,7 @@ step tile_layout make final-tile REV=$rev
   step signoff_tile signoff run $tile_config -j 8 --record
   echo "$failed" > "build/signoff-log/$rev-signoff_tile.failed" ) &
 tile_signoff=$!
-step top_layout make top-final REV=$rev
+step top_layout make top-final top-power-sources REV=$rev
 wait $tile_signoff
 failed="$failed$(cat "build/signoff-log/$rev-signoff_tile.failed")"
 # Nothing else runs beside the top's sign-off, whose drc checks the top in some 400 windows.
@@ -46,7 +46,6 @@ step floorplan make check-floorplan floorplan-final-tile floorplan-final-top REV
 step vt_mix make vt-mix-tile vt-mix-top REV=$rev
 step clock_arrival make skew-tile skew-top REV=$rev
 step flat_timing make flat-timing REV=$rev
-step ir_top make ir-top REV=$rev
 
 # the final revision in the base revision's outline, pins and macro sites at both levels, and that check on
 # a moved pin, memory and outline, where it must fail (the base revision's layout must exist)
@@ -55,7 +54,7 @@ if [ "$rev" = final ]; then
 fi
 
 # each own check once on its bad input, where it must fail
-step own_check_faults make bench-bound-fault checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
+step own_check_faults make bench-bound-fault checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]

@@ -81,3 +81,9 @@ name = "ppe_tile"
 lef = "build/top-$rev/views/ppe_tile.lef"
 lib = { slow = "build/top-$rev/views/ppe_tile_ss.lib", typical = "build/top-$rev/views/ppe_tile_tt.lib", fast = "build/top-$rev/views/ppe_tile_ff.lib" }
 gds = "build/tile-$rev/layout/results/6_final.gds"
+
+# The bump feed points of signoff/ppe_power.toml are written by make top-power-sources from the
+# placed top's M9 straps; the committed copy must equal the one of the layout under sign-off.
+[[rebuilt]]
+committed = "signoff/ppe_power.toml"
+built = "build/top-$rev/power_sources.toml"

@@ -50,9 +50,25 @@ add_pdn_stripe -grid {top} -layer {M2} -width {0.018} -pitch {0.54} -offset {0} 
 add_pdn_stripe -grid {top} -layer {M5} -width {0.12} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {top} -layer {M6} -width {0.288} -spacing {0.096} -pitch {5.4} -offset {0.513}
 add_pdn_stripe -grid {top} -layer {M7} -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset
-# M8 at twice the first density; 1.6 um wires need 1.0 um between them.
-add_pdn_stripe -grid {top} -layer {M8} -width {1.6} -spacing {1.0} -pitch {5.2} -offset {2.5}
-add_pdn_stripe -grid {top} -layer {M9} -width {1.6} -spacing {3.4} -pitch {10.0} -offset {2.5}
+# M8 straps on the tiles' 5.4 um supply pin pitch. A tile pin's current enters it at its middle, so
+# an M8 strap over the pin feeds it through V7 and V6 alone, where a strap beside it feeds it along
+# up to 2.6 um of M7 (5.2 um straps drifted across the pins). The VDD and VSS pins of a tile lie
+# 0.256 um apart, and of the two tile rows at phases 3.91 and 4.92 um (VDD) and 3.66 and 5.18 um
+# (VSS) of the pitch, so no pair of straps covers all four: the VDD straps cover both rows' pins,
+# and the VSS straps stand 1.09 um from theirs. 1.7 um is the widest that keeps 1.0 um between
+# long wires.
+add_pdn_stripe -grid {top} -layer {M8} -width {1.7} -spacing {1.0} -pitch {5.4} -offset {0.64}
+
+# M9 straps at the widest the deck allows (2.0 um), a VSS and a VDD strap straddling each tile
+# column's centre line on a pitch that divides the columns' distance, about 6.76 um. Each 16 um
+# bump pad then covers two or three straps of its rail.
+set m9_width 2.0
+set m9_pitch [expr {$column_distance / round($column_distance / 6.75)}]
+set vss_centre [expr {[lindex $centres 0] / double($um) - $m9_pitch / 4.0}]
+set m9_offset [format %.4f [expr {fmod($vss_centre - [[$block getCoreArea] xMin] / double($um), $m9_pitch)}]]
+set m9_spacing [format %.4f [expr {$m9_pitch / 2.0 - $m9_width}]]
+set m9_pitch [format %.4f $m9_pitch]
+add_pdn_stripe -grid {top} -layer {M9} -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
 
 # V6 and V8 cuts at the stock pitch break the via spacing rules, hence the wider cut pitches.
 add_pdn_connect -grid {top} -layers {M1 M2}

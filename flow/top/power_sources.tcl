@@ -4,8 +4,12 @@ set pitch 50.0
 set pad 16.0
 set points_along {-6.0 -2.0 2.0 6.0}
 
-# Each rail's bumps stand on a 50 um grid, the two grids offset by half a pitch.
-set first_bump {VDD {25.0 25.0} VSS {50.0 50.0}}
+# Each rail's bumps stand on a 50 um grid, the two grids offset by half a pitch along y, so that
+# both rails share the bump columns. The columns stand at x = 21 + 50k um, 7.4 um outside each tile
+# column's centre line (278.4 and 413.6 um), where each tile's current is drawn. With the grids
+# offset along x as well, the VSS columns stood 21.6 and 28.4 um from the west tiles' centre line,
+# and M8 carried the tiles' current across that distance (2.47% of drop at sign-off).
+set first_bump {VDD {21.0 25.0} VSS {21.0 50.0}}
 
 read_db $::env(DB)
 set block [ord::get_db_block]
@@ -29,7 +33,7 @@ proc straps_on {net_name layer_name} {
 }
 
 set out [open $::env(OUT) w]
-puts $out "# Written by flow/top/power_sources.tcl from $::env(DB)"
+puts $out "# Written by flow/top/power_sources.tcl (make top-power-sources) from the placed top's M9 straps"
 puts $out "\[power\]"
 set half [expr {$pad / 2.0}]
 foreach net {VDD VSS} {
