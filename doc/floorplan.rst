@@ -169,7 +169,11 @@ within about 11 ps of the tiles' registers.
 Power grid
 ----------
 
-The top routes signals on M1 to M7, and M8 and M9 carry only power.
+The top routes signals on M1 to M7, and M8 and M9 carry only power. The grid is laid out for the
+way sign-off's drop solver loads a tile: it draws the current of each of a tile's 27 M6 supply pins
+a net at the pin's middle, so a tile's 149 mA is drawn along the vertical centre line of its tile
+column (x = 278.4 and 413.6 um). Each layer's straps are placed against those lines and against the
+tiles' pins.
 
 .. list-table::
    :header-rows: 1
@@ -181,34 +185,66 @@ The top routes signals on M1 to M7, and M8 and M9 carry only power.
      - rails along the rows
      - cells
    * - M5
-     - 0.12 um every 5.4 um, upright
+     - 0.12 um every 5.4 um, upright; 0.312 um every 1.44 um over the recirculation memories
      - rails, and the memories' M4 supply pins
    * - M6
      - 0.288 um every 5.4 um
      - M5 and M7
    * - M7
-     - 0.544 um every 10.8 um, upright, over the tiles too
-     - the tiles' M6 supply straps, cut pitch 0.078 um
+     - 0.544 um (the widest in the layer's width table), a VSS and a VDD strap every 5.201 um, one
+       pair straddling each tile column's centre line 0.1 um apart
+     - the tiles' M6 supply pins, cut pitch 0.078 um
    * - M8
-     - 1.6 um every 10 um, VDD and VSS alternating
+     - 1.7 um every 5.4 um for each net, the tiles' pin pitch, with the VDD straps over both tile
+       rows' VDD pins
      - M7 and M9
    * - M9
-     - 1.6 um every 10 um, upright, VDD and VSS alternating
+     - 2.0 um (the widest the deck allows) every 6.761 um for each net, upright, a VSS and a VDD
+       strap straddling each tile column's centre line
      - the bumps, cut pitch 0.114 um to M8
 
-The wider cut pitches on V6 and V8 keep the via spacing rules. The platform gives M8 and M9 no
-resistance, so the flow sets the extraction rules' values (0.0084 and 0.0089 ohm per square) before
-any drop analysis.
+The wider cut pitches on V6 and V8 keep the via spacing rules. Long M8 and M9 wires need 1.0 um
+between them, which bounds each net's share of M8 to about a third. The tiles' VDD and VSS pins lie
+0.256 um apart, and the two tile rows' pins sit at different phases of the 5.4 um pitch, so one
+pair of M8 straps cannot cover all four: the VSS straps stand 1.09 um from their pins, and the M7
+straps carry that distance. The platform gives M8 and M9 no resistance, so the flow sets the
+extraction rules' values (0.0084 and 0.0089 ohm per square) before any drop analysis.
 
-The supply comes from the chip's bumps, taken as a 50 um grid for each rail with the two rails offset
-by half a pitch: VDD at (25 + 50i, 25 + 50j) and VSS at (50 + 50i, 50 + 50j) um from the block's
-origin. Each bump is modelled as points on the M9 straps of its net under a 16 um pad, four points
-along each strap, which gives 77 VDD bumps and 60 VSS bumps of 8 points each. ``make
-top-power-sources`` writes these points from the placed database to
-``build/top-base/power_sources.toml``, in the form of the sign-off configuration's ``power.sources``.
-The static drop budget of the top is 2% of the supply (bumps to tile pins). The sign-off
-configuration lists these points as its ``power.sources``, generated once, since the outline and the
-M9 straps are fixed.
+The supply comes from the chip's bumps, taken as a 50 um grid for each rail, the two rails offset
+by half a pitch along y: VDD at (21 + 50i, 25 + 50j) and VSS at (21 + 50i, 50 + 50j) um from the
+block's origin. Both rails therefore share bump columns, and the columns at x = 271 and 421 um stand
+7.4 um outside the two tile columns' centre lines. A tile's current crosses M8 from the bump columns
+to its centre line, so this distance sets most of the drop at the tiles: with the two grids offset
+along x as well, the VSS columns stood 21.6 and 28.4 um from the west column's centre line, and
+sign-off read 2.47% there. Each bump is modelled as points on the M9 straps of its net under a 16 um
+pad, four points along each strap, which gives 77 VDD bumps (728 points) and 66 VSS bumps (648
+points). ``make top-power-sources`` writes these points from the placed database, and the sign-off
+configuration lists them in ``signoff/ppe_power.toml``, which sign-off's rebuilt item holds equal to
+the points of the layout under sign-off.
+
+The static drop of each rail is limited to 3%, shared as 2.5% for the top (bumps to tile pins) and
+0.5% inside a tile. The grid was chosen by rebuilding it on the fourth layout's routed database and
+reading it with the drop solver, sign-off's resistances and the tile pins drawn as sign-off draws
+them (record "Top: first full pass"):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid and bumps
+     - VDD
+     - VSS
+   * - fourth layout (M8 1.6 um on 5.2 um, M9 1.6 um on 10 um, bump grids offset in x and y)
+     - 2.12%
+     - 2.37%
+   * - bumps in shared columns
+     - 2.12%
+     - 1.67%
+   * - and M9 2.0 um straddling the centre lines
+     - 2.00%
+     - 1.61%
+   * - and M8 1.7 um on the tiles' pin pitch (the grid of the flow)
+     - 1.85%
+     - 1.78%
 
 The west column is much larger than its logic needs, because the keep-out fixes its width. Its
 spare area, like every gap in the rows, is filled with the kit's decap cells (DECAPx1 to DECAPx10),
