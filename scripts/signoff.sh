@@ -26,6 +26,12 @@ step() {
   grep -E '^SIGNOFF ' "build/signoff-log/$rev-$name.log"
 }
 
+# The final revision is held to the base revision's layouts (the frozen tables and the revision
+# check), so those are built first.
+if [ "$rev" = final ]; then
+  step base_layout make final-tile top-final REV=base
+fi
+
 # The tile's sign-off runs beside the top's layout; the top's sign-off follows both, since its
 # levels check reads the tile's run.
 step tile_layout make final-tile REV=$rev
