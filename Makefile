@@ -177,6 +177,14 @@ $(TILE_BUILD)/tile_units.png: $(PICTURE_TILE_DEF) flow/common/picture.py
 	  $(PICTURE_PYTHON) flow/common/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 	@tail -1 $@.log
 
+# the final revision's one-cycle atomic loop at the slow corner, on the routed tile as it stands
+.PHONY: atomic-loop-tile
+atomic-loop-tile:
+	REPORT_ODB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef REPORT_SDC=$(TILE_SDC) \
+	REPORT_FILE=$(TILE_BUILD)/atomic_loop.rpt $(call layout_script,flow/tile/atomic_loop.tcl,$(TILE_BUILD)/atomic_loop.log) \
+	  || { tail -20 $(TILE_BUILD)/atomic_loop.log; exit 1; }
+	sed -n '1,/^$$/p' $(TILE_BUILD)/atomic_loop.rpt
+
 # CI: through global placement with scan stitching, the checks, then the equivalence of that netlist
 ci-tile: gplace-tile
 	mkdir -p $(TILE_BUILD)/checks
