@@ -43,3 +43,6 @@ endef
 
 # flat timing of the top with the tiles' netlists and parasitics (checks/physical.mk)
 PHYS_FLAT_TIMER := $(LAYPNR) -exit -no_init -threads 4
+
+# hand-off sessions, one a view (flow/handoff.mk)
+HANDOFF_SESSION = $(LAYPNR) -exit -no_init -threads $(HANDOFF_THREADS)
