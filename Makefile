@@ -179,3 +179,4 @@ signoff:
 -include flow/top/top.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
+include flow/handoff.mk
