@@ -1,0 +1,15 @@
+#!/bin/sh
+# tests/cases/handoff_fast_view_slow.sh SOURCE TARGET: a copy of a hand-off, by links, whose fast
+# tile view is the slow one, listed afresh so that only the views are wrong
+set -eu
+source=$(readlink -f "$1")
+target=$2
+rm -rf "$target"
+mkdir -p "$target"
+names=$(grep -v '^#' "$source/files.txt" | cut -d' ' -f1)
+for name in $names; do
+  ln -s "$source/$name" "$target/$name"
+done
+rm "$target/ppe_tile_ff.lib"
+ln -s "$source/ppe_tile_ss.lib" "$target/ppe_tile_ff.lib"
+sh flow/handoff/file_list.sh "$target" $names
