@@ -2,11 +2,12 @@ PPE integration notes
 =====================
 
 The PPE is one hardened block per 400GbE port. This page gives what the chip team needs to place
-it, connect it and time it. The ports and their protocol are in the PPE interface specification,
-and the floorplan's derivation in the floorplan document.
+it, connect it, power it and time it, and lists the files that we hand over for each revision. The
+ports and their protocol are in the PPE interface specification, and the floorplan's derivation in
+the top-level floorplan document.
 
-Outline and pins
-----------------
+Outline and keep-out
+--------------------
 
 .. list-table::
    :header-rows: 1
@@ -14,20 +15,35 @@ Outline and pins
    * - Item
      - Value
    * - Outline
-     - 533.52 x 333.45 um, a rectangle (1.60:1)
-   * - Descriptor interface (``desc_*``)
-     - west edge
-   * - Verdict interface (``vout_*``)
-     - east edge
-   * - Register port (``csr_*``), ``clk``, ``rst_n``
-     - north edge, ``clk`` above the channel between the tile columns
-   * - Scan (``scan_en``, ``scan_in``, ``scan_out``)
-     - south edge
-   * - Keep-out for the chip's thermal and process monitor
-     - 40 x 40 um centred at (177.84, 166.725) um from the block's lower-left corner; no cells and
-       no wires on M1 to M7 inside it
+     - 559.44 x 349.65 um, a rectangle (1.60:1), origin at its lower-left corner
    * - Signal layers
-     - M1 to M7; M8 and M9 carry only power
+     - M1 to M7 inside the block; M8 and M9 carry only power
+   * - Pins
+     - signals on M4 (west and east edges) and M5 (north and south edges); supplies on M9
+   * - Keep-out for the chip's thermal and process monitor
+     - 40 x 40 um centred at (186.48, 174.825) um, that is x from 166.48 to 206.48 and y from
+       154.825 to 194.825 um
+   * - Inside the keep-out
+     - no cells, no rows and no wires on M1 to M7; the block's M8 and M9 supply straps pass over it
+
+The keep-out sits at a third of the block's width and half its height, with its east side 10 um
+from the tile array. The block's abstract obstructs the cell layers and M1 to M7 over the whole
+outline except the keep-out, so the chip can place its monitor there. M8 and M9 stay obstructed
+over it, since the block's supply mesh passes over the keep-out.
+
+Pins
+----
+
+The table below gives every signal pin by edge. It is generated from the routed top's DEF by
+``flow/handoff/pin_table.py`` (``make handoff-pins``), here from the layout that ``make signoff``
+built on commit ed8f696. The pin placer spreads each interface within its range, and the exact
+position of every bit is in the abstract. The base and final revisions share every pin position.
+
+.. include:: integration_pins.rst
+
+Each signal pin is a 24 x 84 nm shape (84 x 24 nm on the west and east edges). The supplies are
+the block's M9 straps, 1.6 um wide and running from 1.07 to 348.58 um in y: VDD centred at
+x = 8.58 + 10k um and VSS at x = 3.58 + 10k um.
 
 Clocks and resets
 -----------------
@@ -38,7 +54,7 @@ Clocks and resets
    * - Port
      - Requirement
    * - ``clk``
-     - 1.19 GHz (0.840 ns), 10 ns in scan shift
+     - 1.19 GHz (0.840 ns) at the slow corner, 10 ns in scan shift
    * - ``csr_clk``
      - 200 MHz (5.0 ns), asynchronous to ``clk``, 10 ns in scan shift
    * - ``rst_n``
@@ -46,47 +62,256 @@ Clocks and resets
    * - ``csr_rst_n``
      - asynchronous assertion, low for at least 4 ``csr_clk`` cycles
 
-Each reset is synchronized inside the block, so the chip needs no reset synchronizer of its own.
-The two resets may be applied in any order, alone or together. ``desc_ready`` and ``vout_valid``
-fall combinationally with ``rst_n``, so the neighbouring packet buffer and DMA engine never see a
-transfer in the cycle where the reset starts.
+The minimum reset lengths are those of the interface specification (Resets). Each reset is
+synchronized inside the block, so the chip needs no reset synchronizer of its own. The two resets
+may be applied in any order, alone or together. ``desc_ready`` and ``vout_valid`` fall
+combinationally with ``rst_n``, so the neighbouring packet buffer and DMA engine never see a
+transfer in the cycle where the reset starts. In scan shift the tester holds both resets high.
 
-Timing budgets
---------------
-
-The block's constraints assume the following outside it. The chip must hold these, measured from
-the mean clock arrival at the block's port registers.
+The block has its own clock trees. Its port budgets count from the mean clock arrival at its port
+registers, which sign-off measured as follows (``make signoff``, layout of commit ed8f696), so
+that the chip can balance its own registers at the block's interfaces against them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Interface
-     - Outside the block
-     - Driver and load
-   * - ``desc_*`` inputs and ``desc_ready``
-     - 380 ps of ``clk`` (adjacent packet buffer)
-     - ``BUFx4_ASAP7_75t_L``, 4 fF
-   * - ``vout_*`` outputs and ``vout_ready``
-     - 420 ps of ``clk`` (distant DMA engine)
-     - ``BUFx4_ASAP7_75t_L``, 4 fF
-   * - ``csr_*``
-     - 2.0 ns of ``csr_clk``
-     - ``BUFx4_ASAP7_75t_L``, 4 fF
-   * - ``scan_*`` in functional mode
-     - half a period
-     - ``BUFx4_ASAP7_75t_L``, 4 fF
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, mean arrival at the block's registers
+     - 424 ps
+     - 322 ps
+     - 263 ps
+   * - ``csr_clk``, mean arrival at the block's registers
+     - 174 ps
+     - 131 ps
+     - 107 ps
 
-Every ``vout_*`` output except ``vout_valid`` comes straight from a register, and
-``vout_valid`` and ``desc_ready`` pass only the reset gate after theirs.
+Port budgets
+------------
+
+The block's constraints assume the following outside it, measured from the mean clock arrival at
+the block's port registers. The chip must hold these. Every input is driven by
+``BUFx4_ASAP7_75t_L`` and every output carries 4 fF. The early (hold) delay is 0 ps on every port,
+so the block keeps its own hold margin and takes no credit for the chip's clock to output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside the block, late
+     - Neighbour
+   * - ``desc_*`` inputs and ``desc_ready``
+     - ``clk``
+     - 380 ps
+     - adjacent packet buffer
+   * - ``vout_*`` outputs and ``vout_ready``
+     - ``clk``
+     - 420 ps
+     - distant DMA engine
+   * - ``csr_*``
+     - ``csr_clk``
+     - 2.0 ns
+     - host's register port
+   * - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]`` in functional mode
+     - ``clk``
+     - 420 ps (half the period)
+     - tester
+   * - ``scan_in[8]``, ``scan_out[8]`` in functional mode
+     - ``csr_clk``
+     - 2.5 ns (half the period)
+     - tester
+   * - every port in scan shift
+     - both, at 10 ns
+     - 3.0 ns
+     - tester
+
+Every ``vout_*`` output except ``vout_valid`` comes straight from a register, and ``vout_valid``
+and ``desc_ready`` pass only the reset gate after theirs. The paths from ``rst_n`` and
+``csr_rst_n``, and the crossings between ``clk`` and ``csr_clk``, are bounded to one core period
+(840 ps) and have no hold relation. In functional mode ``scan_en`` must be held low.
 
 Power
 -----
 
-The block takes one supply and one ground, fed from the chip's bumps on a 50 um grid for each rail,
-the rails offset by half a pitch. M8 and M9 form the block's mesh. The static IR-drop limit of 3% of
-each rail is shared as 2% for the block's top level (bumps to tile pins) and 1% inside each tile, so
-the chip must deliver the supply at the bumps with its own drop accounted separately. The memories
-are counted at 3 mW for each 128x64, 2 mW for each 64x64 and 4 mW for the 64x256.
+The block takes one supply and one ground, fed from the chip's bumps straight onto its M9 straps.
+M8 and M9 form the block's mesh, M8 horizontal (1.6 um straps, a VDD and VSS pair every 5.2 um) and
+M9 upright (1.6 um straps, a pair every 10 um). The static drop budget of 3% of each rail is split
+between the levels as follows, and the chip accounts for its own drop up to the bumps separately.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Span
+     - Measured
+   * - Top
+     - 2.5%
+     - bumps to the tiles' M6 supply pins
+     - sign-off 2.27% VDD and 2.47% VSS, at the tiles' centre lines; the own IR check, which
+       draws each tile's current along its pins, 1.12% VDD and 1.16% VSS
+   * - Tile
+     - 0.5%
+     - tile pins to cells and memories
+     - 0.41% VDD and VSS (2.9 mV)
+
+The measured figures come from ``make signoff`` on commit ed8f696, which still held the top to 2%
+and a tile to 1%. Sign-off's drop solver draws each tile pin's current at the one node in the middle
+of the pin, which is why its figure for the top is higher than the own check's.
+
+The power grid assumes bumps on two square grids of 50 um pitch, one for each rail, offset by half
+a pitch, each bump a 16 um pad on the M9 straps of its rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Bump centres (um, from the block's origin)
+     - Bumps
+     - Feed points
+   * - VDD
+     - (25 + 50i, 25 + 50j), i = 0 to 10, j = 0 to 6
+     - 77
+     - 616
+   * - VSS
+     - (50 + 50i, 50 + 50j), i = 0 to 10, j = 0 to 5
+     - 66
+     - 528
+
+Every bump lands on the two M9 straps of its rail under its pad, and sign-off feeds it at four
+points along each, 2 and 6 um either side of the bump's centre. These figures are taken from the
+scripts that build the grid and its feed points (``flow/top/pdn.tcl`` and
+``flow/top/power_sources.tcl``), which ``make top-power-sources`` runs on the placed top. The bump
+grid may change with the next layout, and this table must then be written again from those
+scripts. The chip's bump map must put a bump of each rail wherever this table does, or the block's
+drop must be run again on the chip's map.
+
+The drop analysis counts the memories at the stated figures of the design specification
+(Memories): 3 mW for each 128x64, 4 mW for each 64x256 and 2 mW for each 64x64.
+
+Memories with typical views only
+--------------------------------
+
+The three memories (``fakeregfile_128x64`` and ``fakeram7_64x256`` in each tile,
+``fakeregfile_64x64`` at the top) have typical Liberty views only. The project derates their cell
+delays by 10% either way (0.90 early, 1.10 late) at every corner, where the other cells get 5%.
+These figures rest on those views and are estimates:
+
+- slack at SS and FF of every path that starts or ends at a memory, in both levels' sign-off; in
+  the base tile's sign-off the worst setup path at TT and FF starts at the microcode memory
+  (``make signoff``, commit ed8f696);
+- hold at FF into the memories, which the memories' typical hold times set;
+- the power and static drop figures above, which take the memories' stated power;
+- the clock's minimum period in the tile's views (728 ps at SS), which is the tile's worst internal
+  path and passes a memory. The views carry no derate, and with the memories' 10% it is 738 ps.
+
+No port arc of the hand-off's views passes through a memory, since every port of both levels is
+registered. Writing the slow views again with the memories' derates left on changed only the tile's
+minimum period, and nothing in the top's view.
+
+Hand-off
+--------
+
+``make handoff REV=base`` (or ``REV=final``) writes both levels of a revision into
+``build/handoff-REV/``, and ``HANDOFF_LEVELS=tile`` hands over the tile alone. Make first builds the
+routed tile (``final-tile``) and the routed top (``top-final``) of that revision if they are not
+up to date, and keys each level's files by the contents of its routed database, DEF, GDS and
+netlist, of the constraints and of the scripts in ``flow/handoff/``. Pointed at another build
+(``HANDOFF_TILE_RESULTS`` and ``HANDOFF_TOP_FINAL``), it takes that build as it is.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+     - Made from
+   * - ``ppe.gds``, ``ppe_tile.gds``
+     - layout, the top with the tiles' layout merged in
+     - the routed GDS
+   * - ``ppe.lef``, ``ppe_tile.lef``
+     - abstract: outline, pins, obstructions over every used layer (the top's open at the keep-out)
+     - the routed database
+   * - ``ppe_ss.lib``, ``ppe_tt.lib``, ``ppe_ff.lib`` and the tile's
+     - timing view at the slow, typical and fast corner
+     - the routed database, its parasitics and the functional constraints, one session a corner
+   * - ``ppe.v``, ``ppe_tile.v``
+     - the routed netlist, with scan
+     - the routed netlist
+   * - ``ppe_ss.spef``, ``ppe_tt.spef``, ``ppe_ff.spef`` and the tile's
+     - parasitics of the level's own nets
+     - the routed DEF
+   * - ``ppe_func.sdc``, ``ppe_shift.sdc`` and the tile's
+     - constraints of each mode, standing alone
+     - the mode's constraints, read against the routed database
+   * - ``files.txt``
+     - name, size in bytes and SHA-256 of every file above, written last
+     -
+
+The parasitics come from OpenROAD's extractor with the platform's extraction rules, from the
+routed DEF, and give exactly the total wire capacitance that sign-off reports (62.81 pF for the
+tile, 288.83 pF for the top). The platform's rules hold a single process corner, so the
+three SPEF files of a level are one extraction written under each corner's name. The router's own
+extraction read 6.7% more capacitance on the tile. The top was built and signed off with tile views
+written from that extraction, whose clock to output is 4 to 12 ps longer at SS than the hand-off's
+(8 ps on average, 6 ps at FF) and whose setup and hold times differ by up to 10 ps either way.
+
+Each timing view is written in a session of its own, since with several corners loaded the fast
+view took the slow clock to output. The views are read from the functional constraints without
+their ``set_driving_cell`` lines, since a driving cell on the clock port is counted into every arc
+(25 ps), and with ``scan_en`` free, so that one view holds the arcs of both modes. The chip holds
+``scan_en`` low by its own case analysis in functional mode. The views carry no derate of the
+block's own, and the chip derates them as it derates its cells (the project uses 5%). Their clocks
+are propagated with no source latency, so every arc includes the block's clock insertion delay.
+The top's view holds the tiles by the tiles' views of the same corner. Writing it leaves out the
+exceptions that name an end point (the crossings' bounds and their false hold paths), which may
+make the view too tight.
+
+The constraints of each mode are the project's SDC read against the routed level and written out
+again, so the budgets that count from the mean clock arrival stand as input and output delays with
+a reference pin, chosen at SS, and nothing else needs sourcing.
+
+``make handoff`` ends with ``checks/handoff_check.py``, which compares every file with the list,
+requires each level's largest clock to output to fall from the slow to the typical to the fast
+view, the abstract's signal pins to match the netlist's port bits, each SPEF to be of its level
+and each SDC to create its clocks and stand alone. ``make handoff-check-fault`` runs it on a copy
+whose fast tile view is the slow one, listed afresh, where it must fail on the tile's views alone.
+
+The base revision was handed over on commit d5a830e from the builds of the layout that ``make
+signoff`` ran on commit ed8f696, with ``make handoff REV=base`` pointed at those builds, and the
+final revision's tile, routed in the base outline, with ``make handoff REV=final
+HANDOFF_LEVELS=tile``. Both ran with two threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Files
+     - Size
+     - Time
+     - Check
+   * - base, both levels
+     - 22 and the list
+     - 1.14 GB, of which 0.79 GB is SPEF
+     - 4 min 20 s (1.15 GB of memory at most)
+     - 9 of 9 pass
+   * - final, tile alone
+     - 11 and the list
+     - 0.25 GB
+     - 48 s
+     - 5 of 5 pass
+
+The final tile's abstract is the base tile's byte for byte, as the two revisions share the outline
+and the pins, and its extraction gives the 66.29 pF that its sign-off trial read.
+``make handoff-check-fault`` failed the copy with the slow view under the fast view's name on the
+tile's views alone (ss 348.8, tt 250.1, ff 348.8 ps), as it must.
+
+The final revision's top is not routed yet, so its hand-off holds the tile alone. In a sign-off
+trial with the base configuration that tile passes timing, DRC, LVS and IR drop, and fails the rtl
+check, which that configuration runs against the base RTL, and the gate-level simulation of the
+``abort`` run, an open fault of the final revision.
 
 Test
 ----
