@@ -1,8 +1,5 @@
 #!/usr/bin/env python3
-"""Checks a hand-off folder: its file list, and each level's views, abstract, parasitics and constraints.
-
-checks/handoff_check.py DIR DESIGN... prints a PASS or FAIL line for each check and exits 1 on any FAIL.
-"""
+"""Check of a hand-off folder against its file list, one PASS or FAIL line a check."""
 
 import hashlib
 import os

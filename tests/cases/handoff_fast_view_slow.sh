@@ -1,6 +1,5 @@
 #!/bin/sh
-# tests/cases/handoff_fast_view_slow.sh SOURCE TARGET: a copy of a hand-off, by links, whose fast
-# tile view is the slow one, listed afresh so that only the views are wrong
+# A linked copy of a hand-off whose fast tile view is the slow one, listed afresh (SOURCE TARGET)
 set -eu
 source=$(readlink -f "$1")
 target=$2
