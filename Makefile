@@ -207,3 +207,4 @@ signoff:
 -include flow/top/top.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
+include flow/handoff.mk
