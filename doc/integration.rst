@@ -42,8 +42,8 @@ position of every bit is in the abstract. The base and final revisions share eve
 .. include:: integration_pins.rst
 
 Each signal pin is a 24 x 84 nm shape (84 x 24 nm on the west and east edges). The supplies are
-the block's M9 straps, 1.6 um wide and running from 1.07 to 348.58 um in y: VDD centred at
-x = 8.58 + 10k um and VSS at x = 3.58 + 10k um.
+the block's M9 straps, 2.0 um wide and running from 1.07 to 348.58 um in y: VDD centred at
+x = 9.646 + 6.7608k um and VSS at x = 6.266 + 6.7608k um.
 
 Clocks and resets
 -----------------
@@ -137,8 +137,8 @@ Power
 -----
 
 The block takes one supply and one ground, fed from the chip's bumps straight onto its M9 straps.
-M8 and M9 form the block's mesh, M8 horizontal (1.6 um straps, a VDD and VSS pair every 5.2 um) and
-M9 upright (1.6 um straps, a pair every 10 um). The static drop budget of 3% of each rail is split
+M8 and M9 form the block's mesh, M8 horizontal (1.7 um straps, a VDD and VSS pair every 5.4 um) and
+M9 upright (2.0 um straps, a pair every 6.761 um). The static drop budget of 3% of each rail is split
 between the levels as follows, and the chip accounts for its own drop up to the bumps separately.
 
 .. list-table::
@@ -163,7 +163,9 @@ and a tile to 1%. Sign-off's drop solver draws each tile pin's current at the on
 of the pin, which is why its figure for the top is higher than the own check's.
 
 The power grid assumes bumps on two square grids of 50 um pitch, one for each rail, offset by half
-a pitch, each bump a 16 um pad on the M9 straps of its rail:
+a pitch along y, so that both rails share the bump columns, each bump a 16 um pad on the M9 straps of
+its rail. The columns stand 7.4 um outside the two tile columns' centre lines, where sign-off's drop
+solver draws the tiles' current:
 
 .. list-table::
    :header-rows: 1
@@ -173,20 +175,19 @@ a pitch, each bump a 16 um pad on the M9 straps of its rail:
      - Bumps
      - Feed points
    * - VDD
-     - (25 + 50i, 25 + 50j), i = 0 to 10, j = 0 to 6
+     - (21 + 50i, 25 + 50j), i = 0 to 10, j = 0 to 6
      - 77
-     - 616
+     - 728
    * - VSS
-     - (50 + 50i, 50 + 50j), i = 0 to 10, j = 0 to 5
+     - (21 + 50i, 50 + 50j), i = 0 to 10, j = 0 to 5
      - 66
-     - 528
+     - 648
 
-Every bump lands on the two M9 straps of its rail under its pad, and sign-off feeds it at four
+Every bump lands on the two or three M9 straps of its rail under its pad, and sign-off feeds it at four
 points along each, 2 and 6 um either side of the bump's centre. These figures are taken from the
 scripts that build the grid and its feed points (``flow/top/pdn.tcl`` and
-``flow/top/power_sources.tcl``), which ``make top-power-sources`` runs on the placed top. The bump
-grid may change with the next layout, and this table must then be written again from those
-scripts. The chip's bump map must put a bump of each rail wherever this table does, or the block's
+``flow/top/power_sources.tcl``), which ``make top-power-sources`` runs on the placed top; sign-off
+holds the committed points equal to those of the layout it judges. The chip's bump map must put a bump of each rail wherever this table does, or the block's
 drop must be run again on the chip's map.
 
 The drop analysis counts the memories at the stated figures of the design specification
