@@ -166,6 +166,26 @@ ci-tile: gplace-tile
 clean-tile:
 	rm -rf $(TILE_BUILD)
 
+# the sign-off configurations' sources against a fresh copy of this revision's
+SOURCES_CONFIGS ?= signoff/ppe_tile.toml signoff/ppe.toml
+SOURCES_BUILD := build/design-sources
+
+.PHONY: check-design-sources check-design-sources-fault
+check-design-sources:
+	@bash eco/apply.sh $(REV) $(SOURCES_BUILD)/$(REV) > /dev/null
+	@failed=0; for config in $(SOURCES_CONFIGS); do \
+	  python3 checks/design_sources.py $$config $(REV) $(SOURCES_BUILD)/$(REV) || failed=1; \
+	done; exit $$failed
+
+# The base tile's design against the final copy must fail on the control registers' file, whose
+# identification sets the bench's model to the base revision around a final tile.
+check-design-sources-fault:
+	@bash eco/apply.sh final $(SOURCES_BUILD)/final > /dev/null
+	@mkdir -p $(SOURCES_BUILD)/fault; \
+	python3 checks/design_sources.py designs/ppe_tile.json final $(SOURCES_BUILD)/final > $(SOURCES_BUILD)/fault/report.txt; \
+	sh checks/expect_failure.sh $@ $$? $(SOURCES_BUILD)/fault/report.txt \
+	  '^FAIL bench sources:.* rtl/ppe_csr_core.sv' '^FAIL (design|bench) sources:'
+
 # continuous integration: every step, with a count of passes and failures
 .PHONY: ci
 ci:

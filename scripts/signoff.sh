@@ -49,8 +49,11 @@ if [ "$rev" = final ]; then
   step revisions make check-revisions-tile check-revisions-fault
 fi
 
+# the sign-off configurations' RTL and bench files against this revision's copy
+step design_sources make check-design-sources REV=$rev
+
 # each own check once on its bad input, where it must fail
-step own_check_faults make checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
+step own_check_faults make checks-sim-faults check-design-sources-fault check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]
