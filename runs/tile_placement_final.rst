@@ -77,3 +77,101 @@ signoff/ppe_tile.toml -D rev=final -j 4``, after commit b6dc7b5): ``SIGNOFF FAIL
 
 The final revision needs a sign-off configuration of its own (its RTL, its bench, a [frozen]
 table and its targets) before these three can be judged. That is not done yet.
+
+Gate-level abort failure: the bench's base surroundings
+-------------------------------------------------------
+
+The failure lies in the sign-off configuration, not in the final netlist or the atomics patch. The
+tile's design description names the RTL that the bench builds around the tile's netlist (control
+registers, dispatch, exit and the rest of the top) from ``rtl/``, so gate-level simulation ran the
+final tile inside the base revision's top. The bench reads the identification register after reset
+and sets its model's revision from it. Every gate-level log of that trial starts with ``revision
+50504500``, so the model expected the base behaviour, in which an atomic opcode aborts the packet.
+The abort run sends two packets through a program with a fetch-add on tile 1. The final tile
+executes it, and the program goes on to its ``XDP_TX`` verdict (action 3) where the model expects
+an abort. The later register errors follow from the map entries that the atomics changed.
+
+The RTL shows the same thing. On a copy made by ``eco/apply.sh final``, with only
+``rtl/ppe_csr_core.sv`` put back to the base file, ``tb/run.sh abort`` fails with the gate-level
+log's twelve errors, at the same cycles and with the same values::
+
+  test abort, seed 1, clk period 0.840 ns, revision 50504500
+  ERROR at 10337.460 ns, cycle 12307: verdict of handle 0045 flow 0711 action 0 queue 000 aborted differs: action 3, expected 0; queue 381, expected 000; header byte 58 07, expected 19; header byte 59 11, expected 1f;
+  12 errors
+
+No sign was found of a register that depends on its power-up value. The final RTL passes all twelve bench runs
+from three random starts (``+verilator+rand+reset+2``, seeds 1 to 3) and from all ones, and the
+four-state reset check and the scan shift pass on the final netlists (table below). The patch is
+therefore left as it is.
+
+The fix belongs in the final revision's sign-off configuration, whose design description must take
+the tile's RTL and the bench's RTL from the final copy (``build/tile-final/source``, made by ``make
+synth-tile REV=final``). A trial configuration, the tile's with only its design description pointed
+at that copy, passes gate-level simulation on both netlists. It was run from the working tree and is
+not committed, because the final revision's own configuration (with its frozen table and targets)
+is still to be written. With the final RTL named, its rtl check passes as well, so of the three
+failures of the trial above only the record's missing row is left. Coverage and mutants were not run
+on it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Bench's RTL around the tile
+     - Result
+   * - Sign-off trial above, gatesim
+     - base
+     - FAIL: abort fails from all four starts on both netlists
+   * - ``tb/run.sh abort``, final copy with the base control registers
+     - base control registers
+     - BENCH FAIL, 12 errors, first at cycle 12,307
+   * - ``tb/run.sh abort``, final copy
+     - final
+     - BENCH PASS
+   * - Final RTL, twelve runs from seeds 1 to 3 and all ones
+     - final
+     - 48 of 48 BENCH PASS
+   * - Verilator build of the bench on both final netlists, abort
+     - final
+     - BENCH PASS from seeds 1 to 3 and all ones, on each netlist
+   * - ``signoff run <trial configuration> -D rev=final --only gatesim -j 3``
+     - final
+     - PASS, 24 of 24 items (96 runs), 1,053 s
+   * - The same, ``--only design,bench,rtl``
+     - final
+     - PASS: design 14 of 14, bench 15 of 15, rtl 6 of 6
+
+Every run in this section was made from commit bf88e46 (the RTL and the patch, unchanged since).
+
+The synthesized netlist was rebuilt with ``make synth-tile REV=final`` from the unchanged patch
+(24,303 cells, 7,515 registers) and is identical to the one routed above, so the routed tile stands.
+The own checks on the final netlists (``make xcheck-tile scan-shift-tile REV=final
+CHECKS_TILE_DIR=...``, and ``CHECKS_TILE_NETLIST`` for the synthesized netlist, which has no scan
+chains yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Routed netlist
+     - Synthesized netlist
+   * - Four-state reset
+     - PASS: ``out_valid`` 0 or 1 in all 1,059 samples, slot data known
+     - PASS, the same figures
+   * - Scan shift
+     - PASS: 8 chains of 939 or 940 flops, every bit matches
+     - not applicable
+   * - Failing cases (``xcheck-tile-fault``, ``scan-shift-tile-fault``)
+     - fail as they must
+     - not run
+
+Note that the reset check sends idle slots only, so it does not reach the map pipeline's operand
+and comparand ranks, which no reset sets in either revision.
+
+A new own check, ``make check-design-sources``, compares every file under ``rtl/`` and ``macros/``
+that each sign-off configuration's design and bench name with a fresh copy of the revision made by
+``eco/apply.sh``. It passes for the base revision. For the final revision it fails on the tile's
+configuration (four tile files, and ``rtl/ppe_csr_core.sv`` among the bench's) and on the top's
+(five files), and passes on the trial configuration. It stays failing until the final revision's
+configuration names the final copy. ``make check-design-sources-fault`` keeps the base tile's files
+against the final copy as its bad input, and ``make signoff`` runs both.

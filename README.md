@@ -48,10 +48,11 @@ pass").
 The final revision (map atomics) has a first routed tile, in the base tile's outline, pins and memory
 sites by the own revision check. Run through the base tile's sign-off configuration it passes timing
 (+43.5 ps setup at SS, +3.8 ps hold at FF), DRC, LVS and IR drop. It fails rtl, which that
-configuration runs against the base RTL. It also fails gate-level simulation of the `abort` run, which the final RTL
-passes at RTL level: an open fault of the final revision, likely in its state after reset. Its own
-sign-off configuration is not written yet (record "Tile: placement of the final revision on the
-base floorplan").
+configuration runs against the base RTL, and gate-level simulation of the `abort` run, whose bench
+builds the base revision's control registers around the final tile and so expects atomics to abort.
+With the final revision's files around it, both of its netlists pass. Its own sign-off
+configuration is not written yet, and `make check-design-sources REV=final` fails until it is
+(record "Tile: placement of the final revision on the base floorplan").
 
 | Target | Specification | Measured | Run |
 | --- | --- | --- | --- |
@@ -109,6 +110,7 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, IR drop) and their failing cases |
 | `make ir-top ir-fault` | the own static drop check of the top from the bumps, with the tile current spread along its pins, and its failing case |
 | `make check-revisions-tile check-revisions-fault` | holds the final revision's routed tile to the base tile's outline, pins and memory sites, and fails on a moved memory; `make signoff REV=final` runs both |
+| `make check-design-sources check-design-sources-fault` | holds the RTL and bench files of both sign-off configurations to the revision's patched copy, and fails on the base tile's files against the final copy |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
