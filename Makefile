@@ -56,7 +56,7 @@ ROUTE_KEY := $(call key,,$(CTS_KEY))
 FINAL_KEY := $(call key,,$(ROUTE_KEY))
 EQUIV_KEY := $(call key,tools/equivalence.sh,$(PLACE_KEY) $(EQUIVALENCE_VERSION))
 
-.PHONY: synth-tile floorplan-tile gplace-tile place-tile cts-tile route-tile final-tile check-tile equiv-tile picture-tile ci-tile clean-tile
+.PHONY: synth-tile floorplan-tile gplace-tile place-tile cts-tile route-tile final-tile check-tile equiv-tile picture-tile picture-tile-units ci-tile clean-tile
 
 synth-tile: $(TILE_STAMPS)/synth.$(SYNTH_KEY)
 floorplan-tile: $(TILE_STAMPS)/floorplan.$(FLOORPLAN_KEY)
@@ -67,6 +67,7 @@ route-tile: $(TILE_STAMPS)/route.$(ROUTE_KEY)
 final-tile: $(TILE_STAMPS)/final.$(FINAL_KEY)
 equiv-tile: $(TILE_STAMPS)/equiv.$(EQUIV_KEY)
 picture-tile: $(TILE_BUILD)/placed.png
+picture-tile-units: $(TILE_BUILD)/tile_units.png
 
 # final revision's sources
 ifeq ($(REV),final)
@@ -179,6 +180,30 @@ $(TILE_STAMPS)/equiv.$(EQUIV_KEY): | $(TILE_STAMPS)/place.$(PLACE_KEY)
 $(TILE_BUILD)/placed.png: $(TILE_STAMPS)/place.$(PLACE_KEY)
 	$(call draw_picture,$(TILE_RESULTS)/3_place.def,$@)
 
+# routed tile with its cells coloured by unit; PICTURE_TILE_DEF can name another build's final DEF
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+PICTURE_TILE_DEF ?= $(TILE_RESULTS)/6_final.def
+PICTURE_LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_TILE_LEFS = $(PICTURE_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L SL R,$(PICTURE_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PICTURE_LEF_DIR)/fakeregfile_128x64.lef $(PICTURE_LEF_DIR)/fakeram7_64x256.lef
+
+$(TILE_RESULTS)/6_final.def: | $(TILE_STAMPS)/final.$(FINAL_KEY)
+
+$(TILE_BUILD)/tile_units.png: $(PICTURE_TILE_DEF) flow/common/picture.py
+	@mkdir -p $(@D)
+	PICTURE_LEVEL=tile PICTURE_DEF=$(PICTURE_TILE_DEF) PICTURE_LEFS="$(PICTURE_TILE_LEFS)" PICTURE_PNG=$@ \
+	  $(PICTURE_PYTHON) flow/common/picture.py > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	@tail -1 $@.log
+
+# the final revision's one-cycle atomic loop at the slow corner, on the routed tile as it stands
+.PHONY: atomic-loop-tile
+atomic-loop-tile:
+	REPORT_ODB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef REPORT_SDC=$(TILE_SDC) \
+	REPORT_FILE=$(TILE_BUILD)/atomic_loop.rpt $(call layout_script,flow/tile/atomic_loop.tcl,$(TILE_BUILD)/atomic_loop.log) \
+	  || { tail -20 $(TILE_BUILD)/atomic_loop.log; exit 1; }
+	sed -n '1,/^$$/p' $(TILE_BUILD)/atomic_loop.rpt
+
 # CI: through global placement with scan stitching, the checks, then the equivalence of that netlist
 ci-tile: gplace-tile
 	mkdir -p $(TILE_BUILD)/checks
@@ -187,6 +212,26 @@ ci-tile: gplace-tile
 
 clean-tile:
 	rm -rf $(TILE_BUILD)
+
+# the sign-off configurations' sources against a fresh copy of this revision's
+SOURCES_CONFIGS ?= $(if $(filter final,$(REV)),signoff/ppe_tile_final.toml signoff/ppe_final.toml,signoff/ppe_tile.toml signoff/ppe.toml)
+SOURCES_BUILD := build/design-sources
+
+.PHONY: check-design-sources check-design-sources-fault
+check-design-sources:
+	@bash eco/apply.sh $(REV) $(SOURCES_BUILD)/$(REV) > /dev/null
+	@failed=0; for config in $(SOURCES_CONFIGS); do \
+	  python3 checks/design_sources.py $$config $(REV) $(SOURCES_BUILD)/$(REV) || failed=1; \
+	done; exit $$failed
+
+# The base tile's design against the final copy must fail on the control registers' file, whose
+# identification sets the bench's model to the base revision around a final tile.
+check-design-sources-fault:
+	@bash eco/apply.sh final $(SOURCES_BUILD)/final > /dev/null
+	@mkdir -p $(SOURCES_BUILD)/fault; \
+	python3 checks/design_sources.py designs/ppe_tile.json final $(SOURCES_BUILD)/final > $(SOURCES_BUILD)/fault/report.txt; \
+	sh checks/expect_failure.sh $@ $$? $(SOURCES_BUILD)/fault/report.txt \
+	  '^FAIL bench sources:.* rtl/ppe_csr_core.sv' '^FAIL (design|bench) sources:'
 
 # continuous integration: every step, with a count of passes and failures
 .PHONY: ci
@@ -201,3 +246,4 @@ signoff:
 -include flow/top/top.mk
 -include model/murphi/model.mk
 -include checks/checks.mk
+include flow/handoff.mk

@@ -26,6 +26,12 @@ step() {
   grep -E '^SIGNOFF ' "build/signoff-log/$rev-$name.log"
 }
 
+# The final revision is held to the base revision's layouts (the frozen tables and the revision
+# check), so those are built first.
+if [ "$rev" = final ]; then
+  step base_layout make final-tile top-final REV=base
+fi
+
 # The tile's sign-off runs beside the top's layout; the top's sign-off follows both, since its
 # levels check reads the tile's run.
 step tile_layout make final-tile REV=$rev
@@ -33,7 +39,7 @@ step tile_layout make final-tile REV=$rev
   step signoff_tile signoff run $tile_config -j 8 --record
   echo "$failed" > "build/signoff-log/$rev-signoff_tile.failed" ) &
 tile_signoff=$!
-step top_layout make top-final REV=$rev
+step top_layout make top-final top-power-sources REV=$rev
 wait $tile_signoff
 failed="$failed$(cat "build/signoff-log/$rev-signoff_tile.failed")"
 # Nothing else runs beside the top's sign-off, whose drc checks the top in some 400 windows.
@@ -46,16 +52,18 @@ step floorplan make check-floorplan floorplan-final-tile floorplan-final-top REV
 step vt_mix make vt-mix-tile vt-mix-top REV=$rev
 step clock_arrival make skew-tile skew-top REV=$rev
 step flat_timing make flat-timing REV=$rev
-step ir_top make ir-top REV=$rev
 
-# the final revision in the base revision's outline, pins and memory sites, and that check on a
-# moved memory, where it must fail (the base revision's layout must exist)
+# the final revision in the base revision's outline, pins and macro sites at both levels, and that check on
+# a moved pin, memory and outline, where it must fail (the base revision's layout must exist)
 if [ "$rev" = final ]; then
-  step revisions make check-revisions-tile check-revisions-fault
+  step revisions make check-revisions check-revisions-fault
 fi
 
+# the sign-off configurations' RTL and bench files against this revision's copy
+step design_sources make check-design-sources REV=$rev
+
 # each own check once on its bad input, where it must fail
-step own_check_faults make checks-sim-faults check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault ir-fault REV=$rev
+step own_check_faults make bench-bound-fault checks-sim-faults check-design-sources-fault check-floorplan-fault check-floorplan-routed-fault vt-mix-fault skew-fault flat-timing-fault REV=$rev
 
 echo "sign-off failures:${failed:- none}"
 [ -z "$failed" ]
