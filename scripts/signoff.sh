@@ -30,6 +30,7 @@ step() {
 # check), so those are built first.
 if [ "$rev" = final ]; then
   step base_layout make final-tile top-final REV=base
+  step final_source make final-source
 fi
 
 # The tile's sign-off runs beside the top's layout; the top's sign-off follows both, since its
