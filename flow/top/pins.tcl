@@ -15,6 +15,41 @@ proc top_range {low high} {
   return [format "%.2f-%.2f" $low $high]
 }
 
+# The final revision keeps every pin of the base revision: with TOP_PIN_DEF naming the base top's
+# placed DEF, each signal pin is placed where that DEF has it, and the pin placer has none left to
+# place.
+if {[info exists ::env(TOP_PIN_DEF)] && $::env(TOP_PIN_DEF) ne ""} {
+  set in [open $::env(TOP_PIN_DEF)]
+  set text [read $in]
+  close $in
+  if {![regexp {\nPINS (\d+) ;\n(.*?)\nEND PINS} $text -> count section]} {
+    utl::error FLW 980 "no PINS section in $::env(TOP_PIN_DEF)"
+  }
+  set def_um [expr {[regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] ? double($units) : 1000.0}]
+  set placed 0
+  foreach entry [regexp -all -inline {\n\s*- [^;]*;} $section] {
+    if {![regexp {USE SIGNAL} $entry]} continue
+    if {![regexp {^\s*- (\S+)} $entry -> name]
+        || ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
+        || ![regexp {PLACED \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orientation]} {
+      utl::error FLW 981 "unreadable pin in $::env(TOP_PIN_DEF): $entry"
+    }
+    if {$orientation ne "N"} {
+      utl::error FLW 982 "pin $name has orientation $orientation in $::env(TOP_PIN_DEF); only N is read"
+    }
+    set centre_x [expr {($x + ($x1 + $x2) / 2.0) / $def_um}]
+    set centre_y [expr {($y + ($y1 + $y2) / 2.0) / $def_um}]
+    place_pin -pin_name $name -layer $layer -location [list $centre_x $centre_y] \
+      -pin_size [list [expr {($x2 - $x1) / $def_um}] [expr {($y2 - $y1) / $def_um}]]
+    incr placed
+  }
+  if {$placed == 0} {
+    utl::error FLW 983 "no signal pins in $::env(TOP_PIN_DEF)"
+  }
+  utl::info FLW 984 "$placed pins placed as in $::env(TOP_PIN_DEF)"
+  return
+}
+
 # descriptors, beside the extractor and head at mid-height
 set_io_pin_constraint -region left:[top_range [expr {$middle - 60}] [expr {$middle + 60}]] \
   -pin_names {desc_valid desc_header[*] desc_len[*] desc_handle[*]}

@@ -90,14 +90,16 @@ top-views: $(TOP_VIEWS)/ppe_tile.lef $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS
 # saved beside it as ODB and DEF.
 TOP_RUN = $(TOP_DIR)/flow
 TOP_RESULTS = $(TOP_RUN)/results/asap7/ppe/base
+# The final revision's pins are those of the base revision's placed top.
+TOP_PIN_DEF = $(if $(filter final,$(TOP_REV)),build/top-base/place/ppe.def)
 TOP_PLACE_INPUTS = $(TOP_DIR)/synth/ppe.v $(TOP_VIEWS)/ppe_tile.lef $(TOP_VIEWS)/ppe_tile_ss.lib \
-                   $(TOP_FLOW_FILES) $(TOP_SDC)
+                   $(TOP_FLOW_FILES) $(TOP_SDC) $(TOP_PIN_DEF)
 $(eval $(call top_stamp,place,$(TOP_PLACE_INPUTS),$(TOP_FLOW)))
 
 TOP_FLOW_CALL = $(TOP_FLOW) DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk WORK_HOME=$(abspath $(TOP_RUN)) \
   TOP_NETLIST=$(TOP_DIR)/synth/ppe.v TOP_FLOW_SDC=$(CURDIR)/constraints/ppe_flow.sdc TOP_TILE_LEF=$(TOP_VIEWS)/ppe_tile.lef \
   TOP_TILE_LIB=$(TOP_VIEWS)/ppe_tile_ss.lib TOP_TILE_LIB_FAST=$(TOP_VIEWS)/ppe_tile_ff.lib \
-  ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS))
+  ADDITIONAL_GDS=$(abspath $(TOP_TILE_GDS)) TOP_PIN_DEF=$(if $(TOP_PIN_DEF),$(abspath $(TOP_PIN_DEF)))
 
 # save_top_stage STAGE,ODB,FOLDER: the stage's database and its DEF
 define save_top_stage
@@ -107,6 +109,7 @@ DB=$(TOP_DIR)/$(3)/ppe.odb DEF=$(TOP_DIR)/$(3)/ppe.def $(TOP_PNR) flow/top/write
 endef
 
 $(TOP_DIR)/place/ppe.odb: $(TOP_DIR)/stamps/place.sha1 $(TOP_VIEWS)/ppe_tile_ff.lib
+	$(if $(TOP_PIN_DEF),@test -s $(TOP_PIN_DEF) || { echo "$(TOP_PIN_DEF) is missing: build the base revision's top first"; exit 1; })
 	rm -rf $(TOP_RUN) $(TOP_DIR)/cts $(TOP_DIR)/route $(TOP_DIR)/route_eco $(TOP_DIR)/final
 	mkdir -p $(TOP_RUN)
 	$(TOP_FLOW_CALL) place > $(TOP_DIR)/place.log 2>&1 || { tail -30 $(TOP_DIR)/place.log; exit 1; }
