@@ -19,7 +19,7 @@ sources=(
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module ppe_csr "${sources[@]}"
 
 verilator --binary --timing --sched-zero-delay --assert --timescale 1ps/1ps -Wno-UNUSEDPARAM \
-  --top-module ppe_csr_tb --Mdir "$build/obj" -o ppe_csr_tb --build-jobs 4 \
+  --top-module ppe_csr_tb --Mdir "$build/obj" -o ppe_csr_tb --build-jobs "${NUM_CORES:-4}" \
   "${sources[@]}" "$root/tb/unit/ppe_csr_tb.sv" > "$build/build.log"
 
 "$build/obj/ppe_csr_tb" "$@" | tee "$build/run.log"

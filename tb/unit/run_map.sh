@@ -19,7 +19,7 @@ sources=(
 verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module ppe_tile_map "${sources[@]}"
 
 verilator --binary --timing --assert --timescale 1ns/1ps -Wall -Wno-UNUSEDPARAM \
-  --top-module ppe_tile_map_tb --Mdir "$build/obj" -o ppe_tile_map_tb --build-jobs 4 \
+  --top-module ppe_tile_map_tb --Mdir "$build/obj" -o ppe_tile_map_tb --build-jobs "${NUM_CORES:-4}" \
   "${sources[@]}" "$root/tb/unit/ppe_tile_map_tb.sv" > "$build/build.log"
 
 # An assertion in the unit stops the simulation before the testbench prints its verdict.

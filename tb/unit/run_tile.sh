@@ -24,7 +24,7 @@ done
 mkdir -p "$build"
 
 # shellcheck disable=SC2086
-if ! verilator --binary --timing --assert -j 4 \
+if ! verilator --binary --timing --assert -j "${NUM_CORES:-4}" \
     --Mdir "$build/obj" --top-module ppe_tile_tb -o ppe_tile_tb \
     "$root/rtl/ppe_pkg.sv" \
     "$root/rtl/ppe_sram_1p_64x256.sv" "$root/rtl/ppe_sram_2p_128x64.sv" \

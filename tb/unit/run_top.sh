@@ -35,7 +35,7 @@ sources=(
 )
 
 mkdir -p "$build"
-verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --assert -j "${NUM_CORES:-4}" -Wno-fatal -Wno-lint -Wno-style \
   --top-module ppe_top_tb --Mdir "$build/obj" -o ppe_top_tb "${sources[@]}" \
   > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
