@@ -1,49 +1,97 @@
 #!/bin/bash
-# Runs each CI step, keeps going after a failure, and ends with a count of passes and failures
+# Runs every CI step in three lanes side by side, each step at a fixed thread count, and ends with a
+# count of passes and failures
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
-passed=0
-failed=0
-failures=""
+logs=build/ci
+rm -rf "$logs"
+mkdir -p "$logs"
+start=$SECONDS
 
+# step NAME THREADS COMMAND...: the command runs with NUM_CORES=THREADS into the step's own log, and
+# leaves its exit status and time in a status file, which the summary reads
 step() {
   local name=$1
-  shift
-  local start=$SECONDS
-  echo "=== $name: $*"
-  if "$@" > "build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    echo "--- $name passed in $((SECONDS - start)) s"
+  local threads=$2
+  shift 2
+  local begin=$SECONDS
+  echo "=== $name at $((begin - start)) s, $threads threads: $*"
+  (export NUM_CORES=$threads; "$@") > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - begin)) $threads" > "$logs/$name.status"
+  if [ $status -eq 0 ]; then
+    echo "--- $name passed in $((SECONDS - begin)) s"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
-    tail -30 "build/ci/$name.log"
-    echo "--- $name FAILED in $((SECONDS - start)) s"
+    echo "--- $name FAILED in $((SECONDS - begin)) s"
   fi
 }
 
-# sign-off verdict of a partial run: PARTIAL and OPEN pass, FAIL and ERROR do not
+# The sign-off command empties its output folder at the start of a run, so every run has its own.
+# A partial run passes on PARTIAL and OPEN, and fails on FAIL and ERROR.
 signoff_step() {
-  signoff run "$@"
-  local status=$?
-  [ $status -eq 0 ]
+  local name=$1
+  shift
+  signoff run "$@" -j "$NUM_CORES" --out "$logs/$name.signoff"
 }
 
-step unit_map bash tb/unit/run_map.sh
-step unit_tile bash tb/unit/run_tile.sh
-step unit_csr bash tb/unit/run_csr.sh
-step unit_top bash tb/unit/run_top.sh
-step bench_top signoff_step signoff/ppe.toml --only lock,design,bench,mutants,coverage -j 8
-step bench_tile signoff_step signoff/ppe_tile.toml --only lock,design,bench -j 4
-step flow_tile make ci-tile
-step early_tile signoff_step signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def -j 4
-step flow_top make top-ci
+# The Makefile sets its own thread count, so the step's count goes on the command line.
+make_step() {
+  make "$@" NUM_CORES="$NUM_CORES" TOP_THREADS="$NUM_CORES"
+}
+
 early_top() {
-  make top-views TOP_TILE_STAGE=3_3_place_gp && signoff_step signoff/ppe.toml --early build/top-base/place/ppe.def -j 4
+  make_step top-views TOP_TILE_STAGE=3_3_place_gp \
+    && signoff_step early_top signoff/ppe.toml --early build/top-base/place/ppe.def
 }
 
-step early_top early_top
+# lanes
+# The top's bench and mutants take longest. The layout lane alone writes build/tile-base and
+# build/top-base, in the order that each step needs the one before.
+step bench_top 8 signoff_step bench_top signoff/ppe.toml --only lock,design,bench,mutants,coverage &
+
+(
+  step flow_tile 4 make_step ci-tile
+  step early_tile 4 signoff_step early_tile signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def
+  step flow_top 4 make_step top-ci
+  step early_top 4 early_top
+) &
+
+(
+  step unit_map 2 bash tb/unit/run_map.sh
+  step unit_tile 2 bash tb/unit/run_tile.sh
+  step unit_csr 2 bash tb/unit/run_csr.sh
+  step unit_top 2 bash tb/unit/run_top.sh
+  step bench_tile 2 signoff_step bench_tile signoff/ppe_tile.toml --only lock,design,bench
+) &
+
+wait
+
+# summary
+# A step that left no status file never finished, and counts as failed.
+passed=0
+failed=0
+failures=""
+printf '%-12s %8s %8s  %s\n' step threads seconds result
+for name in unit_map unit_tile unit_csr unit_top bench_top bench_tile flow_tile early_tile flow_top early_top; do
+  status=1
+  seconds=-
+  threads=-
+  [ -f "$logs/$name.status" ] && read -r status seconds threads < "$logs/$name.status"
+  if [ "$status" = 0 ]; then
+    passed=$((passed + 1))
+    result=passed
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    result=FAILED
+  fi
+  printf '%-12s %8s %8s  %s\n' "$name" "$threads" "$seconds" "$result"
+done
+
+for name in $failures; do
+  echo "=== $name FAILED, the end of $logs/$name.log:"
+  tail -30 "$logs/$name.log"
+done
 
 echo "CI failures:${failures:- none}"
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $((SECONDS - start)) s"
 [ $failed -eq 0 ]
