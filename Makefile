@@ -171,6 +171,11 @@ clean-tile:
 ci:
 	bash scripts/ci.sh
 
+# CI's own count, on a scratch copy where one step is made to fail
+.PHONY: ci-fault
+ci-fault:
+	bash tests/cases/ci_failed_step.sh
+
 # sign-off of one revision: both levels to GDS, the sign-off command on each, and the own checks
 .PHONY: signoff
 signoff:
