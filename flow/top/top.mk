@@ -240,11 +240,12 @@ check-floorplan-fault: $(TOP_VIEWS)/ppe_tile.lef
 	@echo "check-floorplan-fault: the check failed on the moved keep-out, as it must"
 
 # continuous integration
-# CI takes the tile only through global placement, so the top is built on that stage's views.
+# CI takes the tile only through global placement, so the top is built on that stage's views. The
+# typical corner's view is made here too, for the top's early sign-off run.
 .PHONY: top-ci
 top-ci:
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) TOP_TILE_STAGE=3_3_place_gp \
-	  check-floorplan-fault check-floorplan-top check-floorplan-tile
+	  check-floorplan-fault check-floorplan-top check-floorplan-tile top-views
 
 
 # picture of the routed top, as in the README
