@@ -38,8 +38,10 @@ make_step() {
   make "$@" NUM_CORES="$NUM_CORES" TOP_THREADS="$NUM_CORES"
 }
 
+# The top's stamps hold its tool commands with their thread counts, so make is called here at the count
+# of flow_top, which has made every view; at another count it would build the views and the top again.
 early_top() {
-  make_step top-views TOP_TILE_STAGE=3_3_place_gp \
+  make top-views TOP_TILE_STAGE=3_3_place_gp NUM_CORES=4 TOP_THREADS=4 \
     && signoff_step early_top signoff/ppe.toml --early build/top-base/place/ppe.def
 }
 
@@ -48,11 +50,14 @@ early_top() {
 # build/top-base, in the order that each step needs the one before.
 step bench_top 8 signoff_step bench_top signoff/ppe.toml --only lock,design,bench,mutants,coverage &
 
+# The early runs spend most of their time in two single-threaded timing sessions, so the two of them
+# share the layout lane's four threads at the end.
 (
   step flow_tile 4 make_step ci-tile
-  step early_tile 4 signoff_step early_tile signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def
   step flow_top 4 make_step top-ci
-  step early_top 4 early_top
+  step early_tile 2 signoff_step early_tile signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def &
+  step early_top 2 early_top
+  wait
 ) &
 
 (
