@@ -50,14 +50,13 @@ early_top() {
 # build/top-base, in the order that each step needs the one before.
 step bench_top 8 signoff_step bench_top signoff/ppe.toml --only lock,design,bench,mutants,coverage &
 
-# The early runs spend most of their time in two single-threaded timing sessions, so the two of them
-# share the layout lane's four threads at the end.
+# The top's early run keeps four threads. At two, with the tile's early run beside it, it took 826 s
+# instead of 434 s and outlasted the top's mutants.
 (
   step flow_tile 4 make_step ci-tile
+  step early_tile 4 signoff_step early_tile signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def
   step flow_top 4 make_step top-ci
-  step early_tile 2 signoff_step early_tile signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def &
-  step early_top 2 early_top
-  wait
+  step early_top 4 early_top
 ) &
 
 (
