@@ -95,10 +95,25 @@ weaknesses of the own checks:
 
 ## Using the repository
 
-The test command is `make ci` (also what `.ci/run` calls). It runs the unit testbenches, the
-sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on the top and the tile, the
-tile's flow through global placement with the equivalence proof, the early sign-off runs of both
-levels, and the floorplan check with its failing test case. It took 35 minutes on a clean clone of commit 643cdbd (10 passed, 0 failed).
+The test command is `make ci` (also what `.ci/run` calls). It runs the four unit testbenches, the
+sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on the top and its
+`lock`, `design` and `bench` checks on the tile, the tile's flow through global placement with its
+stage checks and the equivalence proof, the early sign-off runs of both levels, and the floorplan
+check of both placed levels with its failing test case. In a clone without the locked copies beside
+it, `lock` has nothing to compare and reports N/A.
+
+The steps run in three lanes side by side, 14 threads in all. The top's bench and mutants take 8.
+The layout lane takes 4 and runs the tile's flow, the tile's early run, the top's flow with the
+floorplan checks and the top's early run, one after another, because each reads what the one
+before built. The unit testbenches and the tile's bench follow each other at 2 threads. Every step
+runs whatever happens to the others, keeps its log in `build/ci/`, and sign-off runs each have their
+own output folder. CI ends with a table of the steps and exits with the count of failures.
+
+On a clean clone of commit 20d5a28, CI took 18.6 minutes (1,117 s, 10 passed, 0 failed) while other
+work kept the machine's load average near 26 on its 15 cores. The top's mutants set that time, and the
+layout lane ended 17 s before them. The same steps one after another took 33.3 minutes on commit
+bf88e46 at a load near 12 (record "CI: steps in lanes side by side"). `make ci-fault` runs CI on a scratch copy in which one step fails, and
+passes only if CI names that step, shows its log and counts it.
 
 | Target | What it does |
 | --- | --- |
@@ -110,6 +125,7 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make ir-top ir-fault` | the own static drop check of the top from the bumps, with the tile current spread along its pins, and its failing case |
 | `make check-revisions-tile check-revisions-fault` | holds the final revision's routed tile to the base tile's outline, pins and memory sites, and fails on a moved memory; `make signoff REV=final` runs both |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
+| `make ci` | every CI step, in three lanes side by side; `make ci-fault` checks its count of failures |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
 
