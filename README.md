@@ -107,13 +107,15 @@ The layout lane takes 4 and runs the tile's flow, the tile's early run, the top'
 floorplan checks and the top's early run, one after another, because each reads what the one
 before built. The unit testbenches and the tile's bench follow each other at 2 threads. Every step
 runs whatever happens to the others, keeps its log in `build/ci/`, and sign-off runs each have their
-own output folder. CI ends with a table of the steps and exits with the count of failures.
+own output folder. CI ends with a table of the steps and the count of failures, and fails if any
+step failed.
 
 On a clean clone of commit 20d5a28, CI took 18.6 minutes (1,117 s, 10 passed, 0 failed) while other
 work kept the machine's load average near 26 on its 15 cores. The top's mutants set that time, and the
 layout lane ended 17 s before them. The same steps one after another took 33.3 minutes on commit
-bf88e46 at a load near 12 (record "CI: steps in lanes side by side"). `make ci-fault` runs CI on a scratch copy in which one step fails, and
-passes only if CI names that step, shows its log and counts it.
+bf88e46 at a load near 12 (record "CI: steps in lanes side by side"). `make ci-fault` runs CI on a
+scratch copy in which one step fails, and passes only if CI names that step, shows its log and
+counts it.
 
 | Target | What it does |
 | --- | --- |
