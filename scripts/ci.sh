@@ -51,7 +51,7 @@ early_top() {
 step bench_top 8 signoff_step bench_top signoff/ppe.toml --only lock,design,bench,mutants,coverage &
 
 # The top's early run keeps four threads. At two, with the tile's early run beside it, it took 826 s
-# instead of 434 s and outlasted the top's mutants.
+# instead of 431 s and outlasted the top's mutants.
 (
   step flow_tile 4 make_step ci-tile
   step early_tile 4 signoff_step early_tile signoff/ppe_tile.toml --early build/tile-base/layout/results/3_3_place_gp.def
