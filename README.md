@@ -96,10 +96,27 @@ weaknesses of the own checks:
 
 ## Using the repository
 
-The test command is `make ci` (also what `.ci/run` calls). It runs the unit testbenches, the
-sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on the top and the tile, the
-tile's flow through global placement with the equivalence proof, the early sign-off runs of both
-levels, and the floorplan check with its failing test case. It took 35 minutes on a clean clone of commit 643cdbd (10 passed, 0 failed).
+The test command is `make ci` (also what `.ci/run` calls). It runs the four unit testbenches, the
+sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on the top and its
+`lock`, `design` and `bench` checks on the tile, the tile's flow through global placement with its
+stage checks and the equivalence proof, the early sign-off runs of both levels, and the floorplan
+check of both placed levels with its failing test case. In a clone without the locked copies beside
+it, `lock` has nothing to compare and reports N/A.
+
+The steps run in three lanes side by side, 14 threads in all. The top's bench and mutants take 8.
+The layout lane takes 4 and runs the tile's flow, the tile's early run, the top's flow with the
+floorplan checks and the top's early run, one after another, because each reads what the one
+before built. The unit testbenches and the tile's bench follow each other at 2 threads. Every step
+runs whatever happens to the others, keeps its log in `build/ci/`, and sign-off runs each have their
+own output folder. CI ends with a table of the steps and the count of failures, and fails if any
+step failed.
+
+On a clean clone of commit 20d5a28, CI took 18.6 minutes (1,117 s, 10 passed, 0 failed) while other
+work kept the machine's load average near 26 on its 15 cores. The top's mutants set that time, and the
+layout lane ended 17 s before them. The same steps one after another took 33.3 minutes on commit
+bf88e46 at a load near 12 (record "CI: steps in lanes side by side"). `make ci-fault` runs CI on a
+scratch copy in which one step fails, and passes only if CI names that step, shows its log and
+counts it.
 
 | Target | What it does |
 | --- | --- |
@@ -113,6 +130,7 @@ levels, and the floorplan check with its failing test case. It took 35 minutes o
 | `make check-design-sources check-design-sources-fault` | holds the RTL and bench files of both sign-off configurations to the revision's patched copy, and fails on the base tile's files against the final copy |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make picture-top picture-tile-units` | the routed top and tile with their cells coloured by unit (`doc/images/`) |
+| `make ci` | every CI step, in three lanes side by side; `make ci-fault` checks its count of failures |
 | `make model` | the ordering and map-pipeline model checks (outside CI); `make model-faults` plants a fault in each |
 | `tb/run.sh all` | the top-level testbench's twelve runs |
 | `make bench-bound-fault` | the testbench on a copy of the RTL with a deliberate bug that breaks the in-flight bound of 35, which must fail on the bench's in-flight check alone |
