@@ -31,7 +31,7 @@ if {[info exists ::env(TOP_PIN_DEF)] && $::env(TOP_PIN_DEF) ne ""} {
     if {![regexp {USE SIGNAL} $entry]} continue
     if {![regexp {^\s*- (\S+)} $entry -> name]
         || ![regexp {LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x1 y1 x2 y2]
-        || ![regexp {PLACED \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orientation]} {
+        || ![regexp {(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)} $entry -> x y orientation]} {
       utl::error FLW 981 "unreadable pin in $::env(TOP_PIN_DEF): $entry"
     }
     if {$orientation ne "N"} {
