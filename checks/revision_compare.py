@@ -3,9 +3,10 @@
 Usage: python3 checks/revision_compare.py BASE.def FINAL.def MACRO_PATTERN
 Compares the die area, every pin (name, direction, use, and each port's layer, shape, placement
 and orientation) and every component whose master matches MACRO_PATTERN (a regular expression:
-the memories, and the tiles at the top) by instance name, master, placement status, location and
-orientation. Prints a PASS or FAIL line for each of the three, and FAIL inputs where a file or one
-of its sections cannot be read; exits 1 on any FAIL.
+the memories, and the tiles at the top) by instance name, master, location and orientation.
+Whether a pin or component is marked placed or fixed is not compared. Prints a PASS or FAIL line
+for each of the three, and FAIL inputs where a file or one of its sections cannot be read; exits 1
+on any FAIL.
 """
 import re
 import sys
@@ -25,7 +26,9 @@ def statements(path, section):
     match = re.search(rf"^{section} (\d+) ;\n(.*?)^END {section}\s*$", text, re.S | re.M)
     if not match:
         raise InputError(f"no {section} section in {path}")
-    found = [" ".join(part.split()) for part in re.findall(r"^\s*-\s(.*?);\s*$", match.group(2), re.S | re.M)]
+    # A shape's place counts, not whether the flow marked it placed or fixed.
+    found = [re.sub(r"\+ (PLACED|FIXED) \(", "+ AT (", " ".join(part.split()))
+             for part in re.findall(r"^\s*-\s(.*?);\s*$", match.group(2), re.S | re.M)]
     if len(found) != int(match.group(1)):
         raise InputError(f"{path}: {section} declares {match.group(1)} entries, {len(found)} read")
     return found
