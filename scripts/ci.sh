@@ -45,6 +45,11 @@ early_top() {
     && signoff_step early_top signoff/ppe.toml --early build/top-base/place/ppe.def
 }
 
+# the final revision's design and bench, on its patched copy of the RTL, bench and model
+bench_final() {
+  make final-source && signoff_step bench_final signoff/ppe_tile_final.toml --only design,bench
+}
+
 # lanes
 # The top's bench and mutants take longest. The layout lane alone writes build/tile-base and
 # build/top-base, in the order that each step needs the one before.
@@ -65,6 +70,7 @@ step bench_top 8 signoff_step bench_top signoff/ppe.toml --only lock,design,benc
   step unit_csr 2 bash tb/unit/run_csr.sh
   step unit_top 2 bash tb/unit/run_top.sh
   step bench_tile 2 signoff_step bench_tile signoff/ppe_tile.toml --only lock,design,bench
+  step bench_final 2 bench_final
 ) &
 
 wait

@@ -98,7 +98,8 @@ weaknesses of the own checks:
 
 The test command is `make ci` (also what `.ci/run` calls). It runs the four unit testbenches, the
 sign-off command's `lock`, `design`, `bench`, `mutants` and `coverage` checks on the top and its
-`lock`, `design` and `bench` checks on the tile, the tile's flow through global placement with its
+`lock`, `design` and `bench` checks on the tile, the `design` and `bench` checks of the final
+revision's tile on its patched copy, the tile's flow through global placement with its
 stage checks and the equivalence proof, the early sign-off runs of both levels, and the floorplan
 check of both placed levels with its failing test case. In a clone without the locked copies beside
 it, `lock` has nothing to compare and reports N/A.
