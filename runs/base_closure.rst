@@ -71,3 +71,95 @@ theirs. A further pair of M7 straps beside each centre line (trial E) was droppe
 generator without a message and was not pursued. Grid C went into the flow (commit 1d0781d). The
 committed feed points were written again from it, and a rebuilt item holds them equal to those of
 the layout under sign-off.
+
+make signoff from a clean checkout
+----------------------------------
+
+Commit 1d0781d was cloned into an empty folder with an empty build folder, and ``make signoff`` ran
+there (``build/signoff-log/base-*.log`` of that clone). Other work shared the machine: a load
+average of 17 to 27 on its 15 cores for most of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - tile layout, synthesis to GDS
+     - routed, no violation
+     - 119 s
+   * - top layout, synthesis to GDS and feed points
+     - routed; the routed ECO read setup +21.8 ps at SS and hold +7.4 ps at FF on the router's
+       extraction; the feed points equal the committed ones
+     - 2,247 s
+   * - tile sign-off (beside the top's layout)
+     - ``SIGNOFF PASS ppe_tile-base``, 28 checks
+     - 1,834 s
+   * - top sign-off
+     - ``SIGNOFF PASS ppe-base``, 30 checks
+     - 7,095 s
+
+The top's figures against the fourth layout's (commit ed8f696):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth layout
+     - This run
+   * - IR drop, VDD
+     - 2.27% (u_tile2)
+     - 1.89% (13.2 mV, u_tile3 at the centre line)
+   * - IR drop, VSS
+     - 2.47% (u_tile3)
+     - 1.83% (12.8 mV, u_tile1 at the centre line)
+   * - Setup at SS
+     - +46.8 ps
+     - +32.8 ps (``vout_ready`` to ``u_vout_fifo.out_data[61]``)
+   * - Hold at FF
+     - +6.8 ps
+     - +7.4 ps (``u_extract.in_header``, a scan shift path)
+   * - Power
+     - 577.5 mW
+     - 576.4 mW
+   * - Own cells (size bar 78,000)
+     - 56,199
+     - 56,199
+   * - All levels' cells
+     - 148,291
+     - 148,291
+
+Sign-off read 0.04 and 0.05 points above trial C, within the 0.1 point that the trials read low.
+Every other check passed: DRC on 258 rules, LVS, gate-level simulation (24 runs), mutants (27 of
+30 and 18 of 20, the survivors 6, 16, 31, 104 and 106 as before), coverage, crossings,
+equivalence, the timing audit (sdc, exceptions, clocks, constrained, within the tripled
+time-outs), the die-area goals and the rebuilt feed points.
+
+The own checks followed in the same run, and ``make signoff`` ended with "sign-off failures: none"
+after 10,551 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift
+     - pass at both levels; every chain traced and shifted, bits matching
+   * - four-state reset
+     - pass at both levels; no control output unknown from the first edge of the reset
+   * - floorplan
+     - pass: outline 1.60:1, channels 11.496 to 11.502 um, keep-out 10.05 um from the nearest tile
+       with no cell, row or M1 to M7 wire in it
+   * - Vt mix
+     - pass: SLVT 3.1% of the tile's 33,059 cells and 9.8% of the top's 113,008; clock gates and
+       tree cells all LVT
+   * - clock arrival
+     - pass (no limit in the plan)
+   * - flat timing on sign-off's parasitics
+     - pass: setup +34.9 ps at SS; hold +20.0 ps at SS, +11.5 ps at TT, +5.2 ps at FF
+   * - bad inputs
+     - the in-flight bound, scan shift, four-state reset, floorplan (placed and routed), Vt mix,
+       clock arrival and flat timing checks each fail on theirs, as they must
+
+The own IR check is gone from the flow with its bad input, since sign-off's IR item now judges the
+top's share and passes.

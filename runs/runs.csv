@@ -18,3 +18,4 @@ top_full_pass_base_third,top,base,sign-off (make signoff 9330d99),-47.7 (SS),-72
 top_trial_vout_array_e,top,base,final (router extraction),-183.9 (SS),-567.5,+6.2 (FF),1468 (global route tracks),0 (router),-,runs/top_full_pass_base.rst
 top_trial_vout_array_i,top,base,final (router extraction),+15.5 (SS),0.0,+7.0 (FF),851 (global route tracks),0 (router),-,runs/top_full_pass_base.rst
 top_full_pass_base_fourth,top,base,sign-off (make signoff ed8f696),+46.8 (SS),0.0,+6.8 (FF),-,pass (392 windows),17145,runs/top_full_pass_base.rst
+base_closure_make_signoff,top,base,sign-off (make signoff from a clean checkout of 1d0781d),+32.8 (SS),0.0,+7.4 (FF),-,pass (258 rules),16998,runs/base_closure.rst

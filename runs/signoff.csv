@@ -1,18 +1,18 @@
 name,figure,value
 ppe-base,bench_mpps,595.4
-ppe-base,cell_area_um2,17145.4
+ppe-base,cell_area_um2,16998.4
 ppe-base,core_area_um2,193649
 ppe-base,die_area_um2,195608
 ppe-base,excepted_endpoints,2548
 ppe-base,exceptions,13
-ppe-base,hold_slack_ns,0.00684
+ppe-base,hold_slack_ns,0.007443
 ppe-base,max_delays_ns,0.84
 ppe-base,period_ns,0.84
-ppe-base,power_mw,577.544
-ppe-base,setup_slack_ns,0.04681
+ppe-base,power_mw,576.448
+ppe-base,setup_slack_ns,0.032849
 ppe-base,synth_cells,56283
 ppe-base,timed_endpoints,105392
-ppe-base,wire_length_um,1.64273e+06
+ppe-base,wire_length_um,1.62096e+06
 ppe_tile-base,bench_mpps,595.4
 ppe_tile-base,cell_area_um2,4936.09
 ppe_tile-base,core_area_um2,17985.1
