@@ -280,10 +280,10 @@ view, the abstract's signal pins to match the netlist's port bits, each SPEF to 
 and each SDC to create its clocks and stand alone. ``make handoff-check-fault`` runs it on a copy
 whose fast tile view is the slow one, listed afresh, where it must fail on the tile's views alone.
 
-The base revision was handed over on commit d5a830e from the builds of the layout that ``make
-signoff`` ran on commit ed8f696, with ``make handoff REV=base`` pointed at those builds, and the
-final revision's tile, routed in the base outline, with ``make handoff REV=final
-HANDOFF_LEVELS=tile``. Both ran with two threads.
+Both revisions were handed over from the layouts of the clean sign-off runs, the base from
+``make signoff`` on commit 1d0781d and the final from ``make signoff REV=final`` on commit 48706b4,
+with ``make handoff REV=base`` and ``make handoff REV=final`` pointed at those builds (commit
+40b300a, two threads).
 
 .. list-table::
    :header-rows: 1
@@ -295,24 +295,21 @@ HANDOFF_LEVELS=tile``. Both ran with two threads.
      - Check
    * - base, both levels
      - 22 and the list
-     - 1.14 GB, of which 0.79 GB is SPEF
-     - 4 min 20 s (1.15 GB of memory at most)
+     - 1.1 GB
+     - 6 min 41 s
      - 9 of 9 pass
-   * - final, tile alone
-     - 11 and the list
-     - 0.25 GB
-     - 48 s
-     - 5 of 5 pass
+   * - final, both levels
+     - 22 and the list
+     - 1.1 GB
+     - 6 min 0 s
+     - 9 of 9 pass
 
-The final tile's abstract is the base tile's byte for byte, as the two revisions share the outline
-and the pins, and its extraction gives the 66.29 pF that its sign-off trial read.
-``make handoff-check-fault`` failed the copy with the slow view under the fast view's name on the
-tile's views alone (ss 348.8, tt 250.1, ff 348.8 ps), as it must.
-
-The final revision's top is not routed yet, so its hand-off holds the tile alone. In a sign-off
-trial with the base configuration that tile passes timing, DRC, LVS and IR drop, and fails the rtl
-check, which that configuration runs against the base RTL, and the gate-level simulation of the
-``abort`` run, an open fault of the final revision.
+The largest clock to output of the tile's views reads 348.8, 250.1 and 192.6 ps (base) and 343.6,
+247.6 and 193.2 ps (final) at SS, TT and FF, and of the top's 715.4, 513.6 and 409.8 ps (base) and
+718.6, 504.6 and 400.6 ps (final). Both revisions' abstracts hold the same outline and signal pins
+(1,685 for the tile, 1,218 for the top). ``make handoff-check-fault`` failed the copy with the slow
+view under the fast view's name on the tile's views alone (ss 348.8, tt 250.1, ff 348.8 ps), as it
+must (commit a14c559).
 
 Test
 ----
