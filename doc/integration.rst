@@ -151,16 +151,16 @@ between the levels as follows, and the chip accounts for its own drop up to the 
    * - Top
      - 2.5%
      - bumps to the tiles' M6 supply pins
-     - sign-off 2.27% VDD and 2.47% VSS, at the tiles' centre lines; the own IR check, which
-       draws each tile's current along its pins, 1.12% VDD and 1.16% VSS
+     - 1.89% VDD and 1.83% VSS, at the tiles' centre lines
    * - Tile
      - 0.5%
      - tile pins to cells and memories
      - 0.41% VDD and VSS (2.9 mV)
 
-The measured figures come from ``make signoff`` on commit ed8f696, which still held the top to 2%
-and a tile to 1%. Sign-off's drop solver draws each tile pin's current at the one node in the middle
-of the pin, which is why its figure for the top is higher than the own check's.
+The measured figures come from ``make signoff`` on a clean checkout of commit 1d0781d. Sign-off's
+drop solver draws each tile pin's current at the middle of the pin, which is the tile column's
+centre line, so the grid and the bump columns are laid out for those lines (floorplan document,
+Power grid).
 
 The power grid assumes bumps on two square grids of 50 um pitch, one for each rail, offset by half
 a pitch along y, so that both rails share the bump columns, each bump a 16 um pad on the M9 straps of
