@@ -387,7 +387,8 @@ and no function is cut.
 Revisions
 ---------
 
-``base`` is signed off first, from frozen RTL. ``final`` adds the atomics as a patch
- that make applies to a copy of the RTL. Its flow starts from the ``base``
-floorplan of each level, so the outlines, pins and macro placements are equal by construction, and
-a script compares them across both revisions' DEF.
+``base`` is signed off first, from frozen RTL. ``final`` adds the atomics as a patch that make
+applies to a copy of the RTL. Its flow runs the same floorplan scripts as the ``base``, which fix
+the outlines, the tile pins and the macro sites, and the final top takes every signal pin from the
+``base`` top's placed DEF, since the top's pin placer places by cell placement. A script compares
+outlines, pins and macro sites across both revisions' DEF at both levels.
