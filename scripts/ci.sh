@@ -81,7 +81,7 @@ passed=0
 failed=0
 failures=""
 printf '%-12s %8s %8s  %s\n' step threads seconds result
-for name in unit_map unit_tile unit_csr unit_top bench_top bench_tile flow_tile early_tile flow_top early_top; do
+for name in unit_map unit_tile unit_csr unit_top bench_top bench_tile bench_final flow_tile early_tile flow_top early_top; do
   status=1
   seconds=-
   threads=-
