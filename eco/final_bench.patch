@@ -15,19 +15,20 @@
        if (word[160] && predicate(int'(word[174:173]), packet.flag) && !packet.aborted && int'(word[164:163]) != BASE_LEN) begin
 --- a/tb/ppe_tb.sv
 +++ b/tb/ppe_tb.sv
-@@ -84,6 +84,11 @@
+@@ -91,6 +91,12 @@
    localparam int PROGRAM_REPEAT = 27;
    localparam int PROGRAM_SWEEP_INSERT = 28;
    localparam int PROGRAM_SWEEP_LOOKUP = 29;
 +  localparam int PROGRAM_ATOMIC_SET = 32;
 +  localparam int PROGRAM_ATOMIC_ONE = 48;
 +  localparam int PROGRAM_RESERVED = 50;
++  localparam int PROGRAM_COMPARE_TILE = 52;
 +  localparam int ATOMIC_PROGRAMS = 4;
 +  localparam int ATOMIC_PASSES = 4;
    localparam int SCRIPT_TILE = 2;
    localparam int COUNTER_TILE = 0;
  
-@@ -345,6 +350,7 @@
+@@ -356,6 +362,7 @@
      bit csr_busy;
      real csr_ack_time;
      real core_reset_time;
@@ -35,7 +36,7 @@
  
      // One four-phase access. A register-port reset abandons it (done stays 0); a core reset only delays it.
      task csr_access(input bit write, input bit [19:0] addr, input bit [31:0] data,
-@@ -644,6 +650,7 @@
+@@ -655,6 +662,7 @@
  
      task csr_reset(real length_ns);
        bus.csr_rst_n = 1'b0;
@@ -43,7 +44,7 @@
        registers_csr_reset();
        #(length_ns);
        bus.csr_rst_n = 1'b1;
-@@ -691,8 +698,9 @@
+@@ -702,8 +710,9 @@
        bit taken = 0;
        cycle++;
  
@@ -55,7 +56,7 @@
          if (bus.desc_ready !== 1'b0) fail("desc_ready is high in core reset");
          if (bus.vout_valid !== 1'b0) fail("vout_valid is high in core reset");
        end
-@@ -741,7 +749,8 @@
+@@ -762,7 +771,8 @@
        if (!bus.rst_n || !bus.csr_rst_n) csr_reset_since = 1;
        if (!bus.rst_n) core_ready_csr_cycle = csr_cycle;
        if (csr_reset_acted) begin
@@ -65,7 +66,7 @@
          if (bus.csr_ack === 1'b1 && !csr_last_ack && bus.csr_req !== 1'b1) fail("csr_ack rose with no request");
          if (bus.csr_ack === 1'b0 && csr_last_ack && bus.csr_req === 1'b1 && !csr_reset_since) fail("csr_ack fell while the request was high");
        end
-@@ -790,6 +799,7 @@
+@@ -813,6 +823,7 @@
        csr_busy = 0;
        csr_ack_time = 0;
        core_reset_time = 0;
@@ -73,7 +74,7 @@
        revision_id = ID_BASE;
        seed = 1;
        void'($value$plusargs("seed=%d", seed));
-@@ -802,17 +812,33 @@
+@@ -825,17 +836,33 @@
        registers_csr_reset();
      endfunction
  
@@ -116,7 +117,7 @@
        void'($value$plusargs("limit_us=%f", limit_us));
        #(limit_us * 1000.0);
        fail($sformatf("watchdog: the run took over %0.0f us of simulated time", limit_us));
-@@ -823,13 +849,14 @@
+@@ -846,13 +873,14 @@
        fork watchdog(); join_none
        power_on();
        read_revision();
@@ -132,9 +133,9 @@
    endclass
  endpackage
  
---- a/tb/ppe_tb_atomics.svh
+--- /dev/null
 +++ b/tb/ppe_tb_atomics.svh
-@@ -0,0 +1,551 @@
+@@ -0,0 +1,622 @@
 +  // Map atomics of the final revision
 +
 +    // Atomic programs of four passes on the script tile. Pass p runs its opcode when bit 12+p of the length
@@ -199,6 +200,22 @@
 +      words[3].finish();
 +    endfunction
 +
++    // Compare-exchange on the map of one tile in three passes: operand (R3) and comparand (R0) loaded from
++    // bytes 16 and 24, the operation, then the old value stored at byte 32. Word TILES is the common last pass.
++    function void compare_words(ref ppe_word words[TILES], input int tile);
++      clear_words(words);
++      if (tile == TILES) begin
++        words[0].store(8, BASE_ABS, 32, 0);
++        words[3].finish();
++        return;
++      end
++      words[0].load(8, BASE_ABS, 16);
++      words[0].op(0, OP_MOV, 3, SRC_FIELD);
++      words[1].load(8, BASE_ABS, 24);
++      words[1].op(0, OP_MOV, 0, SRC_FIELD);
++      words[3].go(PROGRAM_COMPARE_TILE + TILES + 1 + tile);
++    endfunction
++
 +    // Words are written tile by tile, so that most of them change few data registers.
 +    task load_atomic_programs_final();
 +      ppe_word plan[$][TILES];
@@ -227,6 +244,17 @@
 +        reserved_words(words, n);
 +        plan.push_back(words);
 +        addrs.push_back(PROGRAM_RESERVED + n);
++      end
++      for (int tile = 0; tile <= TILES; tile++) begin
++        compare_words(words, tile);
++        plan.push_back(words);
++        addrs.push_back(PROGRAM_COMPARE_TILE + tile);
++        if (tile == TILES) break;
++        clear_words(words);
++        words[tile].map(MAP_CMP_EXCHANGE, 2, 3, 0, PRED_ALWAYS);
++        words[3].go(PROGRAM_COMPARE_TILE + TILES);
++        plan.push_back(words);
++        addrs.push_back(PROGRAM_COMPARE_TILE + TILES + 1 + tile);
 +      end
 +      for (int tile = 0; tile < TILES; tile++) foreach (plan[i]) put_word(tile, addrs[i], plan[i][tile]);
 +    endtask
@@ -642,6 +670,49 @@
 +      check_keys(3, keys);
 +    endtask
 +
++    // Compare-exchange on every tile's map, on entries of values v and ~v. Each entry first takes 64
++    // comparands one bit off its value, which all fail and change nothing, so their order does not matter.
++    // Then every entry succeeds once and fails once against a comparand that differs in every bit, so that
++    // each comparand bit is seen both ways in a match.
++    task atomic_compare_tiles();
++      for (int tile = 0; tile < TILES; tile++) begin
++        value_t keys[4];
++        value_t values[4];
++        value_t key_list[$];
++        tb_packet packets[$];
++        bit [15:0] flows[4];
++        foreach (flows[i]) begin
++          flows[i] = hash_in_bucket(atomic_bucket++, 1);
++          keys[i] = flow_key(flows[i]);
++          key_list.push_back(keys[i]);
++          values[i] = i % 2 ? ~values[i - 1] : wide_value();
++          host_map(MAP_UPDATE, tile, keys[i], values[i]);
++        end
++        set_start(PROGRAM_COMPARE_TILE + tile);
++
++        // one bit off
++        for (int bit_index = 0; bit_index < 64; bit_index++)
++          for (int i = 0; i < 2; i++)
++            packets.push_back(atomic_packet(flows[i], random64(), values[i] ^ (value_t'(1) << bit_index), -1));
++        send_all(packets, 8000, $sformatf("with compare-exchange one bit off on tile %0d", tile));
++        check_keys(tile, key_list);
++
++        // every bit matched, then every bit different
++        for (int round = 0; round < 2; round++) begin
++          packets.delete();
++          foreach (flows[i]) begin
++            value_t current;
++            value_t operand = random64();
++            bit hit = (i + round) % 2 == 0;
++            void'(model.maps[tile].lookup(keys[i], current));
++            packets.push_back(atomic_packet(flows[i], operand, hit ? current : ~current, -1));
++          end
++          send_all(packets, 5000, $sformatf("with compare-exchange on tile %0d", tile));
++          check_keys(tile, key_list);
++        end
++      end
++    endtask
++
 +    task test_atomics();
 +      int opcodes[6] = '{MAP_FETCH_ADD, MAP_FETCH_AND, MAP_FETCH_OR, MAP_FETCH_XOR, MAP_EXCHANGE, MAP_CMP_EXCHANGE};
 +      int pure_program[6] = '{0, 1, 1, 2, 2, 0};
@@ -676,6 +747,7 @@
 +      foreach (opcodes[i]) atomic_pairs(pure_program[i], opcodes[i]);
 +      atomic_races();
 +      atomic_reserved();
++      atomic_compare_tiles();
 +
 +      $display("atomics: found entries for opcodes 8 to 13: %0d %0d %0d %0d %0d %0d, right behind one on the same entry: %0d %0d %0d %0d %0d %0d",
 +               atomic_found[8], atomic_found[9], atomic_found[10], atomic_found[11], atomic_found[12], atomic_found[13],
