@@ -471,15 +471,15 @@ still runs in the final set.
 The atomics test
 ~~~~~~~~~~~~~~~~
 
-Four programs of four passes run on tile 2's map, with the flow hash as key, bytes 16 to 23 of the
-frame as operand and bytes 24 to 31 as comparand. Pass p runs its map opcode when bit 12+p of the
-length is set, records the map flag in bit p of R1 (the verdict's queue) and stores the destination
-register, the old value, at byte 32+8p. The passes run update, delete and two atomics, or update and
-three atomics, so that every atomic meets inserts and deletes. Two of the programs write the comparand
-in the map tile's own ALU step and two of them two tiles earlier. From the latencies of one and four
-passes the test measures the loop (33 cycles), and it plans every map operation into a slot of its own.
-A descriptor that is not taken in its planned cycle fails the test, and the model runs the passes in
-slot order.
+Apart from its last part, which visits every tile, the test runs four programs of four passes on
+tile 2's map, with the flow hash as key, bytes 16 to 23 of the frame as operand and bytes 24 to 31
+as comparand. Pass p runs its map opcode when bit 12+p of the length is set, records the map flag in
+bit p of R1 (the verdict's queue) and stores the destination register, the old value, at byte 32+8p.
+The passes run update, delete and two atomics, or update and three atomics, so that every atomic
+meets inserts and deletes. Two of the programs write the comparand in the map tile's own ALU step
+and two of them two tiles earlier. From the latencies of one and four passes the test measures the
+loop (33 cycles), and it plans every map operation into a slot of its own. A descriptor that is not
+taken in its planned cycle fails the test, and the model runs the passes in slot order.
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +512,13 @@ slot order.
      - Opcode 14 with predicate never, opcode 15 with its predicate false and true: the packet aborts,
        the word's store and later map operations are dropped, an insert before it stays. Opcodes 4 to
        7 change neither flag nor destination.
+   * - Compare-exchange on every tile
+     - A three-pass program per tile: tiles 0 and 1 load operand and comparand, the tile under test
+       runs compare-exchange, and the old value is stored at byte 32. Four entries are inserted
+       through ``MAP_CMD`` with values v, ~v, w and ~w. The first two take 64 comparands each, one
+       bit off their value, which all fail and so may run in any order. Then every entry succeeds
+       once with its own value and fails once against its complement, so every comparand bit is
+       matched both as 0 and as 1 on every tile. The entries are read back after each burst.
 
 At the end the test requires that each atomic ran in the slot right behind another operation on its
 entry and that compare-exchange both succeeded and failed on an entry it found. In the run of commit
@@ -583,6 +590,19 @@ passed with 27 of 30 and 17 of 20. Its survivors 12 and 23 were then answered wi
 The runs of commits 9cac6ac and d17d532 left the same four. The check could not finish its proof on
 them in the tile's netlist.
 
+The top's mutant check draws over every instance of the top, the four tiles included, and on the
+clean sign-off run of the final revision it caught 25 of 30 and 18 of 20 in control logic. Beside
+6, 16, 104 and 106 of the base top (Mutants above), it left 20 (tile 3's compare-exchange always
+writes), 21 (bit 41 of tile 1's comparand lost) and 29. Compare-exchange had run on tile 2's map
+alone, so the part on every tile was added to the atomics test. ``signoff run
+signoff/ppe_final.toml --only mutants -j 3 --out build/so-mut`` on commit 313f673, after ``make
+final-source``, passed with 27 of 30 (90%) and 18 of 20 (90%) in control logic, mutants 20 and 21
+caught by ``atomics`` and mutant 25 set aside and redrawn as before. Mutant 29 is the base top's
+and stays. A base ``len`` store has no byte enables, so the store offset that the mutant changes
+reaches no output, but the check's proof does not finish on the final top. The design and bench
+checks of both final configurations passed on the same commit, the twelve runs of the top taking
+24.0 s of simulation in all (``atomics`` 2.5 s, against 1.6 s before).
+
 The atomics run was seen to fail on five planted faults (``make check-bench-faults``, which applies
 each ``tests/cases/atomics_*.patch`` to a copy of ``build/final-source``, commit d17d532):
 
@@ -617,8 +637,9 @@ These cases are not checked, or checked less than the rest:
   are full, and the queue bounds cannot be checked at the ports at all (design specification,
   In-flight and queue bounds). The queue's figures come from the monitored copy above, not from a
   check that runs every time.
-* The final revision's sign-off above covers design, bench, coverage and mutants of the tile. Its
-  gate-level runs and the top's configuration (``signoff/ppe_final.toml``) were not run here.
+* The final revision's sign-off above covers design, bench, coverage and mutants of the tile, and
+  design, bench and mutants of the top (``signoff/ppe_final.toml``). Its gate-level runs were not run
+  here.
 * The atomics test keys its map operations on 16-bit flow hashes. Atomics on 64-bit keys run only in
   the ``maps`` run's fetch-adds.
 * A register-port command among atomics is held behind the packets taken more than 12 cycles before
