@@ -591,17 +591,17 @@ The runs of commits 9cac6ac and d17d532 left the same four. The check could not 
 them in the tile's netlist.
 
 The top's mutant check draws over every instance of the top, the four tiles included, and on the
-clean sign-off run of the final revision it caught 25 of 30 and 18 of 20 in control logic. Beside
-6, 16, 104 and 106 of the base top (Mutants above), it left 20 (tile 3's compare-exchange always
-writes), 21 (bit 41 of tile 1's comparand lost) and 29. Compare-exchange had run on tile 2's map
-alone, so the part on every tile was added to the atomics test. ``signoff run
-signoff/ppe_final.toml --only mutants -j 3 --out build/so-mut`` on commit 313f673, after ``make
-final-source``, passed with 27 of 30 (90%) and 18 of 20 (90%) in control logic, mutants 20 and 21
-caught by ``atomics`` and mutant 25 set aside and redrawn as before. Mutant 29 is the base top's
-and stays. A base ``len`` store has no byte enables, so the store offset that the mutant changes
-reaches no output, but the check's proof does not finish on the final top. The design and bench
-checks of both final configurations passed on the same commit, the twelve runs of the top taking
-24.0 s of simulation in all (``atomics`` 2.5 s, against 1.6 s before).
+sign-off run of commit 48706b4 it caught 25 of 30 and 18 of 20 in control logic. Beside 6, 16, 104
+and 106 of the base top (Mutants above), it left 20 (tile 3's compare-exchange always writes), 21
+(bit 41 of tile 1's comparand lost) and 29. Compare-exchange had run on tile 2's map alone, so the
+part on every tile was added to the atomics test. ``signoff run signoff/ppe_final.toml --only
+mutants -j 3 --out build/so-mut`` on commit 313f673, after ``make final-source``, passed with 27 of
+30 (90%) and 18 of 20 (90%) in control logic, mutants 20 and 21 caught by ``atomics`` and mutant 25
+set aside and redrawn as before. Mutant 29 is the base top's and stays. A base ``len`` store has no
+byte enables, so the store offset that the mutant changes reaches no output, but the check's proof
+does not finish on the final top. The design and bench checks of both final configurations passed on
+the same commit, the twelve runs of the top taking 24.0 s of simulation in all (``atomics`` 2.5 s,
+against 1.6 s before).
 
 The atomics run was seen to fail on five planted faults (``make check-bench-faults``, which applies
 each ``tests/cases/atomics_*.patch`` to a copy of ``build/final-source``, commit d17d532):
