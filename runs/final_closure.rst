@@ -75,3 +75,48 @@ key memory's write address), IR drop 0.41%, 104.17 mW, 24,284 cells, frozen pins
 outline unchanged, coverage 100% of 340 lines and 127 branches, mutants 29 of 30 and 17 of 20 (3
 more proved equivalent), gate-level simulation of all twelve runs (the atomics run among them) on
 both netlists from four starting states.
+
+The top's sign-off in that run was cut short: the machine's disk filled 33 minutes in (other builds
+beside it), the activity simulation that feeds the power and IR checks could not compile, and the
+step was stopped and counted as failed. The rest of ``make signoff REV=final`` went on and passed,
+and the script ended with "sign-off failures: signoff_top":
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - Result
+   * - scan shift, four-state reset
+     - pass at both levels on the final netlists
+   * - floorplan
+     - pass; the final tile at 47.0% utilization at placement (target 47 +- 3)
+   * - Vt mix
+     - pass: SLVT 2.2% of the tile's 33,550 cells and 4.8% of the top's 108,953
+   * - clock arrival
+     - pass
+   * - flat timing on sign-off's parasitics
+     - pass: setup +43.0 ps at SS, hold +6.0 ps at FF
+   * - revision check
+     - pass: tile outline, 1,687 pins and 9 memory sites; top outline, 1,220 pins and 16 tile and
+       memory sites equal to the base's; fails on a moved memory, a moved pin and a widened die
+   * - design sources
+     - pass: both final configurations name the final copy
+   * - bad inputs
+     - each own check fails on its own, as it must
+
+With space freed, the top's sign-off was run again alone on the same build (``signoff run
+signoff/ppe_final.toml -j 12 --record`` in the clean clone). Every check that had ended when this record was written passed but mutants: lock, rebuilt feed
+points, design, size, bench, structure, placement, coverage, crossings, equivalence, grid, frozen
+(pins, pin order, outline), macros, rtl, parasitics, electrical, slack (setup +44.3 ps at SS, hold
++9.2 ps at FF), corners, power, gate-level simulation (24 runs), IR drop (1.89% VDD, 1.83% VSS), the
+timing audit and LVS. Routing and DRC were still running.
+
+Its mutants check drew 30 mutants over every module of the top, tiles included, and caught 25
+(26 needed). Besides the base's survivors 6 and 16, three sat in tiles: 20 (compare-exchange's
+comparison stuck true in tile 3), 21 (a comparand bit stuck low in tile 1) and 29 (a store base
+decode in tile 3). The atomics run had exercised compare-exchange in some tiles only. Commit 313f673
+adds a part to that run that runs compare-exchange on every tile's map with comparands one bit off,
+equal and different in every bit; ``signoff run signoff/ppe_final.toml --only mutants`` then caught
+20 and 21, 27 of 30 and 18 of 20. Mutant 29 changes no output: it differs only for the ``len`` base,
+whose byte enables are zero, and the base top's draw proved the same mutant equivalent. The whole
+top sign-off has not been run again on the better test, so ``ppe-final`` is not signed off.

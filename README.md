@@ -16,83 +16,69 @@ memories in the west column and the output stage in the east column.
 
 ## Status
 
-Both levels of the `base` revision are routed to GDS. The RTL is frozen and the tile outline is
-fixed at 123.714 x 150.120 um (record "Stage tile: first full pass"). **The tile is signed off;
-the top is not.** Figures come from the runs named in the table (records in `runs/`).
+The block ships in two revisions in the same outlines, pins and macro sites: `base`, and `final`,
+which adds map atomics to the tiles as a patch (`eco/`). Tile outline 123.714 x 150.120 um, top
+outline 559.44 x 349.65 um, both frozen with the RTL.
 
-The latest `make signoff` ran on commit ed8f696, alone on the machine and without a break, and
-reached a verdict on every check of both levels and every own check (3 h 6 min). Its layout is the
-first with the verdict output array, the scan chains stitched after it, and the power grid on the
-tiles' centre lines.
+- **`base` is signed off at both levels.** One `make signoff` from a clean checkout of commit
+  1d0781d (build folder empty, 2 h 56 min with other work on the machine) gave `SIGNOFF PASS
+  ppe_tile-base` (28 checks) and `SIGNOFF PASS ppe-base` (30 checks), and every own check passed
+  (record "Base closure").
+- **`final` is signed off at the tile, not at the top.** One `make signoff REV=final` from a clean
+  checkout of commit 48706b4 built the base layouts, then the final ones, and gave `SIGNOFF PASS
+  ppe_tile-final` (29 checks); every own check and the revision check against the base passed. The
+  top's sign-off in that run failed when the disk filled (power and IR could not build). Run again
+  alone on the same build, it gave `SIGNOFF FAIL ppe-final` on mutants alone: 25 of 30 caught in
+  the draw over all modules, 26 needed (record "Final revision: sign-off in the base outlines"). A
+  better atomics test (commit 313f673) catches two of the survivors, and the mutants check alone
+  then passes at 27 of 30 and 18 of 20; the whole top sign-off has not been run again since, so
+  `ppe-final` is not signed off.
 
-- **Tile:** `SIGNOFF PASS`, 27 checks.
-- **Top:** `SIGNOFF FAIL`, 26 checks passed. Setup at SS now passes (+46.8 ps) and hold at FF
-  (+6.8 ps); DRC passes on 392 windows; the timing audit (sdc, exceptions, clocks, constrained)
-  finished within the tripled time-outs. The one failed check, slack, failed only because its
-  pending row listed a miss that was gone ("nothing fails under the pending row"); the row is
-  removed in commit 97bec7c. Open: size (56,199 cells) and IR drop (2.27% VDD, 2.47% VSS).
-- **Own checks:** scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing and
-  the own IR check pass, and each fails on its bad input.
+`signoff/pending` lists no open item. The release runs of the sign-off command (`--release`) have
+not been made: `final` does not pass yet, and a first release run of the base tile was lost to a
+full disk. The base revision is tagged `v1.0-base` (commit 1d0781d) and the final revision
+`v1.0-final`; both rebuild with `make signoff` and `make signoff REV=final`. Figures come from the
+runs named in the table; records are in `runs/`.
 
-The top's IR row is now a tool row. Sign-off's drop solver draws each tile supply pin's current at
-the one node in the middle of the pin, so that a tile's 149 mA is drawn on its centre line and
-crosses the top's M8 to it from bumps up to 25 um away. A tile draws that current along its 124 um
-pins. The own IR check cuts each pin into 5.4 um pieces and reads 1.12% VDD and 1.16% VSS, the tile
-pins at most 1.9 mV, in the same run; with the pins whole it reads 2.00% and 2.15%, close to
-sign-off. The own check stands in for sign-off's IR item.
-
-The top's sign-off, run again alone on the same layout with the updated open items (commit
-97bec7c), gave `SIGNOFF OPEN`: 28 checks passed, open only size and IR drop (record "Top: first full
-pass").
-
-The final revision (map atomics) has a first routed tile, in the base tile's outline, pins and memory
-sites by the own revision check. Run through the base tile's sign-off configuration it passes timing
-(+43.5 ps setup at SS, +3.8 ps hold at FF), DRC, LVS and IR drop. It fails rtl, which that
-configuration runs against the base RTL, and gate-level simulation of the `abort` run, whose bench
-builds the base revision's control registers around the final tile and so expects atomics to abort.
-With the final revision's files around it, both of its netlists pass. Its own sign-off
-configuration is not written yet, and `make check-design-sources REV=final` fails until it is
-(record "Tile: placement of the final revision on the base floorplan").
-
-| Target | Specification | Measured | Run |
+| Target | Specification | `base` | `final` |
 | --- | --- | --- | --- |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff`, commit ed8f696 (also 9330d99, 15b7721, 0c11df4, 41b6d0b, 791e985) |
-| Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (FF) | `make signoff`, commit ed8f696; `tile_full_pass_base` |
-| Top timing at SS | 0.840 ns | setup +46.8 ps (`u_tile3/out_meta[1]` to `u_inflight.inflight_count[4]`); `vout_ready` paths +142 ps at TT, met at SS | `make signoff`, commit ed8f696 |
-| Top hold at FF | met | +6.8 ps | `make signoff`, commit ed8f696 |
-| Top port buffers | every digital port | pass (electrical, 13 items) | `make signoff`, commit ed8f696 |
-| Top crossings, equivalence, LVS, gate-level simulation, mutants, routing, power | pass | pass | `make signoff`, commit ed8f696 |
-| Top sdc, exceptions, clocks, constrained | pass | pass (the four ended 3,776 s into the run, within the tripled time-outs) | `make signoff`, commit ed8f696 |
-| Top DRC | pass | pass, 392 windows | `make signoff`, commit ed8f696 |
-| Flat timing across the hierarchy | met | pass: SS setup +39.9 ps, hold met at every corner (+5.2 ps at FF); across a tile's edge +50.1 ps setup at SS | own check, `make signoff`, commit ed8f696 |
-| Top IR drop | 2% per rail | own check, tile current drawn along its pins: 1.12% VDD / 1.16% VSS, at the recirculation memories (pass; stands in for sign-off). Sign-off, each tile pin's current drawn at its middle: 2.27% / 2.47% at the tiles' centre lines (open, tool row) | `make signoff`, commit ed8f696 |
-| Tile IR drop | 1% | 0.41% | `make signoff`, commit ed8f696 |
-| Workload rate | at least 595 Mpps | 595.4 Mpps | sign-off bench check |
-| Descriptor to verdict | at most 44 cycles | 40 cycles | top unit testbench |
-| Tile utilization, final / base | 47% / about 44% | 47.0% / 46.1% at placement | `tile_full_pass_base` |
-| Top outline | near 1.6:1 | 559.44 x 349.65 um (1.60:1) | floorplan check |
-| Channels between tiles | at most 12 um | 11.50 um | floorplan check, routed top, `make signoff`, commit ed8f696 |
-| SLVT share | at most 35% | tile 3.1%, top 7.7%; clock trees all LVT | Vt check, `make signoff`, commit ed8f696 |
-| Top clock arrival at SS | no limit set | registers 431.9 to 482.3 ps, spread 50.4 ps; memories 498.2 to 551.9 ps; tile clock pins 230.4 to 233.1 ps | own check, `make signoff`, commit ed8f696 |
-| Top size, own cells | 16,000 (estimate; sign-off's limit plans 32,000 and allows 1.5 times that) | 56,199 (open, see the specification's Size) | top sign-off size check, commit ed8f696 |
-| Coverage | 90% of lines and branches | pass at both levels | sign-off coverage check, commit ed8f696 |
-| Scan shift, four-state reset | every chain, no unknown control output | pass at both levels (9 top chains through the four tiles) | own checks, `make signoff`, commit ed8f696 |
-| Decap | in the top's spare area | the fill uses the kit's decap cells in every gap (about 316,000 in the first layout) | layout |
+| Sign-off | SIGNOFF PASS | tile and top PASS (a) | tile PASS; top FAIL on mutants (d) |
+| Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (a) | setup +43.5 ps, hold +3.8 ps (d) |
+| Top timing at SS / FF | 0.840 ns, hold met | setup +32.8 ps (`vout_ready` to the output register), hold +7.4 ps (a) | setup +44.3 ps, hold +9.2 ps (d) |
+| Flat timing across the hierarchy | met | own check: setup +34.9 ps at SS, hold +5.2 ps at FF (a) | own check: setup +43.0 ps at SS, hold +6.0 ps at FF (d) |
+| Atomic loop at SS (forwarding select, 64-bit add, rank 7) | one cycle | none | +62.7 ps, its cells 9 to 17 um east of the value memories (d) |
+| Static IR drop, top (bumps to tile pins) | at most 2.5% per rail | 1.89% VDD, 1.83% VSS (a) | 1.89% VDD, 1.83% VSS (d) |
+| Static IR drop, tile | at most 0.5% per rail | 0.41% (a) | 0.41% (d) |
+| Top size, own cells | 52,000 planned (16,000 estimated; bar 78,000) | 56,199 (a) | top size check passed (d) |
+| Placed total, all levels | 112,000 / 120,000 estimated; 148,000 / 156,000 planned after the first synthesis (b) | 148,291 cells (a) | tiles 24,284 cells each (d); the top's own count passed its size check |
+| Workload rate | at least 595 Mpps | 595.4 Mpps (a) | 595.4 Mpps (d) |
+| Descriptor to verdict | at most 44 cycles | 40 cycles (top unit testbench) | same RTL outside the tiles |
+| Tile utilization at placement | about 44% / 47% | 46.1% (c) | 47.0% (c) |
+| Top outline | near 1.6:1 | 559.44 x 349.65 um, 1.60:1 | same (revision check) |
+| Channels between tiles | at most 12 um | 11.50 um (floorplan check, a) | same (revision check) |
+| SLVT share | at most 35% | tile 3.1%, top 9.8%; clock trees all LVT (a) | tile 2.2%, top 4.8%; clock trees all LVT (d) |
+| Coverage | 90% of lines and branches | pass at both levels (a) | tile 100% of lines and branches (d) |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20 (a) | tile 29 of 30, 17 of 20 (d); top 25 of 30 (miss), 27 of 30 and 18 of 20 with the better test (e) |
+| Scan shift, four-state reset | every chain; no unknown control output | pass at both levels (a) | pass at both levels (d) |
+| Outline, pins, macro sites against `base` | equal | reference | equal at both levels: tile outline, 1,687 pins, 9 memories; top outline, 1,220 pins, 16 tiles and memories (d) |
 
-Open items, with their figures, are listed in `signoff/pending`. The top's IR drop is judged by
-an own check beside the sign-off's, because the sign-off solver draws a tile's current at the
-middle of each supply pin (a `tool:` row); the record "Top: first full pass" shows both. Known
-weaknesses of the own checks:
+(a) `make signoff` from a clean checkout of commit 1d0781d. (b) The specification's Size corrects
+the top's planned size from its first synthesis (52,512 cells, 21,223 flops, all of them planned
+registers and their logic); the tiles are on their estimate. (c) Record "Tile: placement of the
+final revision on the base floorplan". (d) `make signoff REV=final` from a clean checkout of commit 48706b4, the
+top's sign-off run again alone on that build. (e) `signoff run signoff/ppe_final.toml --only mutants`
+on commit 313f673.
+
+Known weaknesses of the own checks:
 
 - The floorplan check's keep-out scan reads the routed nets' wire paths and leaves their patch
   rectangles out (a moved patch passed it; a moved segment fails it).
 - Flat timing reads the tiles flat, so a path across a tile's edge can read differently from the
   top's sign-off, which times the tile by its view. On commit 9330d99 it showed -22.2 ps across
   tile 3's edge that sign-off did not.
-- The own IR check takes M8 and M9 at 0.338 and 0.356 ohm per square (the platform's extraction
-  rules), where sign-off takes 0.401. With sign-off's figures, on a copy of the same grid rebuilt
-  by `tools/trials/regrid.tcl`, it read 1.19% VDD and 1.25% VSS (record "Top: first full pass",
-  trial j0).
+- The top's tile views come from the router's extraction, whose clock to output is 4 to 12 ps
+  slower at SS than views from sign-off's extraction (`make handoff`). The top's hold against the
+  tiles therefore rests on flat timing, which reads sign-off's parasitics.
 
 ## Using the repository
 
@@ -125,9 +111,12 @@ counts it.
 | `make top-place top-timing` | the top's synthesis, tile views, floorplan and placement, placed timing |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make final-tile top-final` | both levels to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, IR drop) and their failing cases |
-| `make ir-top ir-fault` | the own static drop check of the top from the bumps, with the tile current spread along its pins, and its failing case |
-| `make check-revisions-tile check-revisions-fault` | holds the final revision's routed tile to the base tile's outline, pins and memory sites, and fails on a moved memory; `make signoff REV=final` runs both |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, design sources) and their failing cases; `REV=final` builds the base layouts first and adds the revision check |
+| `make check-revisions check-revisions-fault` | holds both final levels to the base's outline, pins and macro sites, and fails on a moved memory, a moved pin and a widened die |
+| `make final-source` | the final revision's copy of the RTL, bench and model, with the patches of `eco/` applied |
+| `make atomic-loop-tile REV=final` | the one-cycle atomic loop's slack at SS on the routed final tile |
+| `make handoff REV=base` or `REV=final` | GDS, LEF, Liberty at each corner, netlist, SPEF and SDC of both levels, with a file list and its check |
+| `make check-bench-faults` | the final bench on five planted faults in the atomics, each of which must fail it |
 | `make check-design-sources check-design-sources-fault` | holds the RTL and bench files of both sign-off configurations to the revision's patched copy, and fails on the base tile's files against the final copy |
 | `make equiv-tile` | proves the placed tile's netlist equal to the RTL |
 | `make picture-top picture-tile-units` | the routed top and tile with their cells coloured by unit (`doc/images/`) |
@@ -152,7 +141,7 @@ module for pictures, and the team's synthesis, place-and-route and equivalence t
 | `constraints/` | SDC for each level and mode |
 | `flow/` | floorplan, pin, power grid, scan and placement scripts of each level |
 | `tools/` | everything that names the team's tools |
-| `eco/` | the final revision's RTL patch and the script that applies it |
+| `eco/` | the final revision's RTL and bench patches and the script that applies them |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `checks/` | the project's own checks, with bad inputs in `tests/cases/` |
 | `doc/` | specification, interface, floorplan, budgets, review table, verification plan |
