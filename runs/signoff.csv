@@ -26,3 +26,16 @@ ppe_tile-base,setup_slack_ns,0.058639
 ppe_tile-base,synth_cells,23033
 ppe_tile-base,timed_endpoints,33412
 ppe_tile-base,wire_length_um,367075
+ppe_tile-final,bench_mpps,595.4
+ppe_tile-final,cell_area_um2,5024.78
+ppe_tile-final,core_area_um2,17985.1
+ppe_tile-final,die_area_um2,18571.9
+ppe_tile-final,excepted_endpoints,0
+ppe_tile-final,exceptions,2
+ppe_tile-final,hold_slack_ns,0.003836
+ppe_tile-final,period_ns,0.84
+ppe_tile-final,power_mw,104.165
+ppe_tile-final,setup_slack_ns,0.04345
+ppe_tile-final,synth_cells,24294
+ppe_tile-final,timed_endpoints,33944
+ppe_tile-final,wire_length_um,384688
