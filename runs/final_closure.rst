@@ -105,11 +105,12 @@ and the script ended with "sign-off failures: signoff_top":
      - each own check fails on its own, as it must
 
 With space freed, the top's sign-off was run again alone on the same build (``signoff run
-signoff/ppe_final.toml -j 12 --record`` in the clean clone). Every check that had ended when this record was written passed but mutants: lock, rebuilt feed
-points, design, size, bench, structure, placement, coverage, crossings, equivalence, grid, frozen
-(pins, pin order, outline), macros, rtl, parasitics, electrical, slack (setup +44.3 ps at SS, hold
-+9.2 ps at FF), corners, power, gate-level simulation (24 runs), IR drop (1.89% VDD, 1.83% VSS), the
-timing audit and LVS. Routing and DRC were still running.
+signoff/ppe_final.toml -j 12 --record`` in the clean clone). It gave ``SIGNOFF FAIL ppe-final``: 30 checks passed, mutants failed. Passed: lock, rebuilt feed
+points, design, size (56,478 cells of 78,000), bench, structure, placement, coverage, crossings,
+equivalence, grid, frozen (pins, pin order, outline), macros, rtl, parasitics, electrical, slack
+(setup +44.3 ps at SS, hold +9.2 ps at FF), corners, power (576.1 mW), gate-level simulation (24
+runs), IR drop (1.89% VDD, 1.83% VSS), the timing audit, LVS, routing, DRC (258 rules), levels and
+the die-area goals. All levels hold 153,614 cells.
 
 Its mutants check drew 30 mutants over every module of the top, tiles included, and caught 25
 (26 needed). Besides the base's survivors 6 and 16, three sat in tiles: 20 (compare-exchange's

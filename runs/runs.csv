@@ -20,4 +20,4 @@ top_trial_vout_array_i,top,base,final (router extraction),+15.5 (SS),0.0,+7.0 (F
 top_full_pass_base_fourth,top,base,sign-off (make signoff ed8f696),+46.8 (SS),0.0,+6.8 (FF),-,pass (392 windows),17145,runs/top_full_pass_base.rst
 base_closure_make_signoff,top,base,sign-off (make signoff from a clean checkout of 1d0781d),+32.8 (SS),0.0,+7.4 (FF),-,pass (258 rules),16998,runs/base_closure.rst
 final_closure_make_signoff,tile,final,sign-off (make signoff REV=final from a clean checkout of 48706b4),+43.5 (SS),0.0,+3.8 (FF),-,pass,5025,runs/final_closure.rst
-final_closure_top_rerun,top,final,sign-off (top alone on the clean build of 48706b4),+44.3 (SS),0.0,+9.2 (FF),-,see record,-,runs/final_closure.rst
+final_closure_top_rerun,top,final,sign-off (top alone on the clean build of 48706b4; FAIL on mutants),+44.3 (SS),0.0,+9.2 (FF),-,pass (258 rules),16819,runs/final_closure.rst

@@ -13,6 +13,20 @@ ppe-base,setup_slack_ns,0.032849
 ppe-base,synth_cells,56283
 ppe-base,timed_endpoints,105392
 ppe-base,wire_length_um,1.62096e+06
+ppe-final,bench_mpps,595.4
+ppe-final,cell_area_um2,16819.2
+ppe-final,core_area_um2,193649
+ppe-final,die_area_um2,195608
+ppe-final,excepted_endpoints,2548
+ppe-final,exceptions,13
+ppe-final,hold_slack_ns,0.009168
+ppe-final,max_delays_ns,0.84
+ppe-final,period_ns,0.84
+ppe-final,power_mw,576.121
+ppe-final,setup_slack_ns,0.044257
+ppe-final,synth_cells,56593
+ppe-final,timed_endpoints,105392
+ppe-final,wire_length_um,1.61668e+06
 ppe_tile-base,bench_mpps,595.4
 ppe_tile-base,cell_area_um2,4936.09
 ppe_tile-base,core_area_um2,17985.1

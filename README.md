@@ -28,7 +28,7 @@ outline 559.44 x 349.65 um, both frozen with the RTL.
   checkout of commit 48706b4 built the base layouts, then the final ones, and gave `SIGNOFF PASS
   ppe_tile-final` (29 checks); every own check and the revision check against the base passed. The
   top's sign-off in that run failed when the disk filled (power and IR could not build). Run again
-  alone on the same build, it gave `SIGNOFF FAIL ppe-final` on mutants alone: 25 of 30 caught in
+  alone on the same build, it gave `SIGNOFF FAIL ppe-final` on mutants alone (30 checks passed): 25 of 30 caught in
   the draw over all modules, 26 needed (record "Final revision: sign-off in the base outlines"). A
   better atomics test (commit 313f673) catches two of the survivors, and the mutants check alone
   then passes at 27 of 30 and 18 of 20; the whole top sign-off has not been run again since, so
@@ -49,8 +49,8 @@ runs named in the table; records are in `runs/`.
 | Atomic loop at SS (forwarding select, 64-bit add, rank 7) | one cycle | none | +62.7 ps, its cells 9 to 17 um east of the value memories (d) |
 | Static IR drop, top (bumps to tile pins) | at most 2.5% per rail | 1.89% VDD, 1.83% VSS (a) | 1.89% VDD, 1.83% VSS (d) |
 | Static IR drop, tile | at most 0.5% per rail | 0.41% (a) | 0.41% (d) |
-| Top size, own cells | 52,000 planned (16,000 estimated; bar 78,000) | 56,199 (a) | top size check passed (d) |
-| Placed total, all levels | 112,000 / 120,000 estimated; 148,000 / 156,000 planned after the first synthesis (b) | 148,291 cells (a) | tiles 24,284 cells each (d); the top's own count passed its size check |
+| Top size, own cells | 52,000 planned (16,000 estimated; bar 78,000) | 56,199 (a) | 56,478 (d) |
+| Placed total, all levels | 112,000 / 120,000 estimated; 148,000 / 156,000 planned after the first synthesis (b) | 148,291 cells (a) | 153,614 cells (d) |
 | Workload rate | at least 595 Mpps | 595.4 Mpps (a) | 595.4 Mpps (d) |
 | Descriptor to verdict | at most 44 cycles | 40 cycles (top unit testbench) | same RTL outside the tiles |
 | Tile utilization at placement | about 44% / 47% | 46.1% (c) | 47.0% (c) |
