@@ -243,10 +243,11 @@ ci:
 ci-fault:
 	bash tests/cases/ci_failed_step.sh
 
-# sign-off of one revision: both levels to GDS, the sign-off command on each, and the own checks
+# sign-off of one revision: both levels to GDS, the sign-off command on each, and the own checks;
+# RELEASE=1 runs the sign-off command with its release bars (figures compared with runs/signoff.csv)
 .PHONY: signoff
 signoff:
-	bash scripts/signoff.sh $(REV)
+	bash scripts/signoff.sh $(REV) $(if $(filter 1,$(RELEASE)),release)
 
 -include flow/top/top.mk
 -include model/murphi/model.mk

@@ -1,12 +1,20 @@
 #!/bin/bash
 # Builds both levels of one revision to GDS and runs the sign-off command on each, then the
 # project's own checks. Every step runs; the count of failures decides the exit status.
+# With a second argument "release", the sign-off command applies the release bars: every check
+# runs, nothing may be open, and the figures are compared with runs/signoff.csv instead of being
+# written to it.
 cd "$(dirname "$0")/.."
 rev=${1:-base}
+case ${2:-} in
+  "") signoff_mode=--record ;;
+  release) signoff_mode=--release ;;
+  *) echo "usage: $0 base|final [release]" >&2; exit 2 ;;
+esac
 case $rev in
   base) tile_config=signoff/ppe_tile.toml; top_config=signoff/ppe.toml ;;
   final) tile_config=signoff/ppe_tile_final.toml; top_config=signoff/ppe_final.toml ;;
-  *) echo "usage: $0 base|final" >&2; exit 2 ;;
+  *) echo "usage: $0 base|final [release]" >&2; exit 2 ;;
 esac
 mkdir -p build/signoff-log
 failed=""
@@ -37,14 +45,14 @@ fi
 # levels check reads the tile's run.
 step tile_layout make final-tile REV=$rev
 ( failed=""
-  step signoff_tile signoff run $tile_config -j 8 --record
+  step signoff_tile signoff run $tile_config -j 8 $signoff_mode
   echo "$failed" > "build/signoff-log/$rev-signoff_tile.failed" ) &
 tile_signoff=$!
 step top_layout make top-final top-power-sources REV=$rev
 wait $tile_signoff
 failed="$failed$(cat "build/signoff-log/$rev-signoff_tile.failed")"
 # Nothing else runs beside the top's sign-off, whose drc checks the top in some 400 windows.
-step signoff_top signoff run $top_config -j 12 --record
+step signoff_top signoff run $top_config -j 12 $signoff_mode
 
 # the project's own checks on the routed netlists and layouts
 step scan_shift make scan-shift-tile scan-shift-top REV=$rev

@@ -111,7 +111,7 @@ counts it.
 | `make top-place top-timing` | the top's synthesis, tile views, floorplan and placement, placed timing |
 | `make check-floorplan` | holds both placed levels to the floorplan and scan targets |
 | `make final-tile top-final` | both levels to GDS |
-| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, design sources) and their failing cases; `REV=final` builds the base layouts first and adds the revision check |
+| `make signoff` | both levels to GDS, the sign-off command on each, then the own checks (scan shift, four-state reset, floorplan, Vt mix, clock arrival, flat timing, design sources) and their failing cases; `REV=final` builds the base layouts first and adds the revision check; `RELEASE=1` runs the sign-off command with its release bars (nothing open, figures compared with `runs/signoff.csv`, which that run does not write) |
 | `make check-revisions check-revisions-fault` | holds both final levels to the base's outline, pins and macro sites, and fails on a moved memory, a moved pin and a widened die |
 | `make final-source` | the final revision's copy of the RTL, bench and model, with the patches of `eco/` applied |
 | `make atomic-loop-tile REV=final` | the one-cycle atomic loop's slack at SS on the routed final tile |
