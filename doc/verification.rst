@@ -603,6 +603,12 @@ does not finish on the final top. The design and bench checks of both final conf
 the same commit, the twelve runs of the top taking 24.0 s of simulation in all (``atomics`` 2.5 s,
 against 1.6 s before).
 
+The whole final top's sign-off with the release bars, in ``make signoff REV=final RELEASE=1`` from a
+clean checkout of commit e0e68ab (record "Release 1.0"), drew the same way and passed with 27 of 30
+and 18 of 20: survivors 6, 16 and 31, and 104 and 106 in control logic, as in the base top's draw;
+mutant 29 was proved equivalent by the check in that run, and mutant 25 set aside and redrawn. The
+final tile's run gave 29 of 30 and 17 of 20 with the survivors 1, 98, 101 and 106 above.
+
 The atomics run was seen to fail on five planted faults (``make check-bench-faults``, which applies
 each ``tests/cases/atomics_*.patch`` to a copy of ``build/final-source``, commit d17d532):
 

@@ -21,3 +21,5 @@ top_full_pass_base_fourth,top,base,sign-off (make signoff ed8f696),+46.8 (SS),0.
 base_closure_make_signoff,top,base,sign-off (make signoff from a clean checkout of 1d0781d),+32.8 (SS),0.0,+7.4 (FF),-,pass (258 rules),16998,runs/base_closure.rst
 final_closure_make_signoff,tile,final,sign-off (make signoff REV=final from a clean checkout of 48706b4),+43.5 (SS),0.0,+3.8 (FF),-,pass,5025,runs/final_closure.rst
 final_closure_top_rerun,top,final,sign-off (top alone on the clean build of 48706b4; FAIL on mutants),+44.3 (SS),0.0,+9.2 (FF),-,pass (258 rules),16819,runs/final_closure.rst
+release_final_tile,tile,final,sign-off with the release bars (make signoff REV=final RELEASE=1 from a clean checkout of e0e68ab),+43.5 (SS),0.0,+3.8 (FF),-,pass (42 windows),5025,runs/release.rst
+release_final_top,top,final,sign-off with the release bars (make signoff REV=final RELEASE=1 from a clean checkout of e0e68ab),+44.3 (SS),0.0,+9.2 (FF),-,pass (392 windows),16819,runs/release.rst
