@@ -280,10 +280,12 @@ view, the abstract's signal pins to match the netlist's port bits, each SPEF to 
 and each SDC to create its clocks and stand alone. ``make handoff-check-fault`` runs it on a copy
 whose fast tile view is the slow one, listed afresh, where it must fail on the tile's views alone.
 
-Both revisions were handed over from the layouts of the clean sign-off runs, the base from
-``make signoff`` on commit 1d0781d and the final from ``make signoff REV=final`` on commit 48706b4,
-with ``make handoff REV=base`` and ``make handoff REV=final`` pointed at those builds (commit
-40b300a, two threads).
+Both revisions are handed over from the layouts of the release runs: ``make handoff REV=final``
+and ``make handoff REV=base`` each in the clean clone of commit e0e68ab in which ``make signoff
+REV=final RELEASE=1`` or ``make signoff RELEASE=1`` had just passed (record "Release 1.0"; about
+five and four minutes, 22 files and 9 of 9 checks each). The table below is of the first hand-off,
+from the clean sign-off runs of commits 1d0781d (base) and 48706b4 (final), whose layouts gave the
+same sign-off figures (commit 40b300a, two threads).
 
 .. list-table::
    :header-rows: 1
@@ -304,7 +306,7 @@ with ``make handoff REV=base`` and ``make handoff REV=final`` pointed at those b
      - 6 min 0 s
      - 9 of 9 pass
 
-The largest clock to output of the tile's views reads 348.8, 250.1 and 192.6 ps (base) and 343.6,
+The largest clock to output of the tile's views reads, in both hand-offs, 348.8, 250.1 and 192.6 ps (base) and 343.6,
 247.6 and 193.2 ps (final) at SS, TT and FF, and of the top's 715.4, 513.6 and 409.8 ps (base) and
 718.6, 504.6 and 400.6 ps (final). Both revisions' abstracts hold the same outline and signal pins
 (1,685 for the tile, 1,218 for the top). ``make handoff-check-fault`` failed the copy with the slow

@@ -11,7 +11,7 @@ patch does not move the layouts, and every recorded figure came out equal.
 
 Each revision was cloned from e0e68ab into an empty folder with an empty build folder, and ran
 there one after the other: the top's sign-off takes 20 to 33 GB of the machine's 47 GB (sampled
-every 30 s), so the two tops' sign-offs were kept apart. The final revision's hand-off views were
+every 30 s), so the two tops' sign-offs were kept apart. Each revision's hand-off views were
 built in its clone after its run.
 
 make signoff REV=final RELEASE=1
@@ -140,3 +140,61 @@ top); its check passed 9 of 9: the file list's sizes and SHA-256, each level's a
 netlist (tile 123.714 x 150.12 um with 1,685 signal pins, top 559.44 x 349.65 um with 1,218), the
 largest clock to output falling from slow to fast (tile 343.6, 247.6 and 193.2 ps; top 718.6, 504.6
 and 400.6 ps), one parasitics file a corner, and each mode's constraints standing alone.
+
+make signoff RELEASE=1 (base revision)
+--------------------------------------
+
+Started 21:43, when the final top's sign-off had ended, and ended 23:46 (2 h 2 min), with
+"sign-off failures: none".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time
+   * - tile layout
+     - routed, no violation
+     - 107 s
+   * - top layout
+     - routed; the feed points equal the committed ones
+     - 1,286 s
+   * - tile sign-off, release bars (beside the top's layout)
+     - ``SIGNOFF PASS ppe_tile-base``: 29 passed; not applicable: frozen, antenna, rebuilt, levels,
+       faults
+     - 1,167 s
+   * - top sign-off, release bars
+     - ``SIGNOFF PASS ppe-base``: 31 passed; not applicable: frozen, antenna, faults
+     - 5,011 s
+   * - scan shift, four-state reset
+     - pass at both levels
+     - 24 s
+   * - floorplan
+     - pass; the tile at 46.1% utilization at placement (target 44 +- 3)
+     - 197 s
+   * - Vt mix
+     - pass: SLVT 3.1% of the tile's 33,059 cells, 9.8% of the top's 113,008
+     - 30 s
+   * - clock arrival
+     - pass
+     - 319 s
+   * - flat timing on sign-off's parasitics
+     - pass: setup +34.9 ps at SS, hold +5.2 ps at FF (func)
+     - 87 s
+   * - design sources
+     - pass: both base configurations' files match the base copy
+     - 1 s
+   * - bad inputs of the own checks
+     - each own check fails on its own, as it must
+     - 280 s
+
+Every figure equals that of the first clean run, of commit 1d0781d (record "Base closure"), and the
+record check passed 16 of 16 at the top and 15 of 15 at the tile. Top: setup +32.8 ps at SS, hold
++7.4 ps at FF; IR drop 1.89% VDD and 1.83% VSS; 576.4 mW; 56,199 own cells, 113,008 placed, 148,291
+at all levels; coverage 99.9% of lines and 99.8% of branches; mutants 27 of 30 and 18 of 20 with the
+survivors of the verification plan (6, 16, 31; 104 and 106 in control logic; 25 set aside and
+redrawn). Tile: setup +58.6 ps, hold +5.2 ps, IR drop 0.41%, 104.2 mW, 23,023 cells, coverage 100%,
+mutants 27 of 30 and 18 of 20 (survivors 1, 12, 22; 100 and 106 in control logic).
+
+``make handoff REV=base`` in the same clone after the run took 4 minutes: 22 files, 9 of 9 checks
+(tile clock to output 348.8, 250.1 and 192.6 ps at SS, TT and FF; top 715.4, 513.6 and 409.8 ps).

@@ -23,3 +23,5 @@ final_closure_make_signoff,tile,final,sign-off (make signoff REV=final from a cl
 final_closure_top_rerun,top,final,sign-off (top alone on the clean build of 48706b4; FAIL on mutants),+44.3 (SS),0.0,+9.2 (FF),-,pass (258 rules),16819,runs/final_closure.rst
 release_final_tile,tile,final,sign-off with the release bars (make signoff REV=final RELEASE=1 from a clean checkout of e0e68ab),+43.5 (SS),0.0,+3.8 (FF),-,pass (42 windows),5025,runs/release.rst
 release_final_top,top,final,sign-off with the release bars (make signoff REV=final RELEASE=1 from a clean checkout of e0e68ab),+44.3 (SS),0.0,+9.2 (FF),-,pass (392 windows),16819,runs/release.rst
+release_base_tile,tile,base,sign-off with the release bars (make signoff RELEASE=1 from a clean checkout of e0e68ab),+58.6 (SS),0.0,+5.2 (FF),-,pass (42 windows),4936,runs/release.rst
+release_base_top,top,base,sign-off with the release bars (make signoff RELEASE=1 from a clean checkout of e0e68ab),+32.8 (SS),0.0,+7.4 (FF),-,pass (392 windows),16998,runs/release.rst

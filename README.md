@@ -20,29 +20,28 @@ The block ships in two revisions in the same outlines, pins and macro sites: `ba
 which adds map atomics to the tiles as a patch (`eco/`). Tile outline 123.714 x 150.120 um, top
 outline 559.44 x 349.65 um, both frozen with the RTL.
 
-- **`base` is signed off at both levels.** One `make signoff` from a clean checkout of commit
-  1d0781d (build folder empty, 2 h 56 min with other work on the machine) gave `SIGNOFF PASS
-  ppe_tile-base` (28 checks) and `SIGNOFF PASS ppe-base` (30 checks), and every own check passed
-  (record "Base closure").
-- **`final` is signed off at the tile, not at the top.** One `make signoff REV=final` from a clean
-  checkout of commit 48706b4 built the base layouts, then the final ones, and gave `SIGNOFF PASS
-  ppe_tile-final` (29 checks); every own check and the revision check against the base passed. The
-  top's sign-off in that run failed when the disk filled (power and IR could not build). Run again
-  alone on the same build, it gave `SIGNOFF FAIL ppe-final` on mutants alone (30 checks passed): 25 of 30 caught in
-  the draw over all modules, 26 needed (record "Final revision: sign-off in the base outlines"). A
-  better atomics test (commit 313f673) catches two of the survivors, and the mutants check alone
-  then passes at 27 of 30 and 18 of 20; the whole top sign-off has not been run again since, so
-  `ppe-final` is not signed off.
+- **Both revisions are signed off at both levels, with the release bars.** From a clean checkout
+  of the release commit e0e68ab (tag `v1.0`, build folder empty), `make signoff REV=final
+  RELEASE=1` gave `SIGNOFF PASS ppe_tile-final` (30 checks) and `SIGNOFF PASS ppe-final` (32
+  checks), and `make signoff RELEASE=1` gave `SIGNOFF PASS ppe_tile-base` (29 checks) and
+  `SIGNOFF PASS ppe-base` (31 checks). Every own check passed in both runs, and the revision
+  check in the final one (record "Release 1.0"). The sign-off command's DRC runs on a draw of
+  windows: 392 of the top's 1,960 and 42 of the tile's 208. `RELEASE=1` runs the sign-off command with `--release`: every check,
+  nothing open, and the figures held to `runs/signoff.csv`, which they matched.
+- The base had first been signed off without the release bars from a clean checkout of commit
+  1d0781d (tag `v1.0-base`, record "Base closure"); the final top's first full run, on commit
+  48706b4, failed on mutants alone, which a better atomics test answered (record "Final revision:
+  sign-off in the base outlines").
+- The hand-off views of both revisions were built from the release runs' layouts (`make handoff`,
+  9 of 9 checks each).
 
-`signoff/pending` lists no open item. The release runs of the sign-off command (`--release`) have
-not been made: `final` does not pass yet, and a first release run of the base tile was lost to a
-full disk. The base revision is tagged `v1.0-base` (commit 1d0781d) and the final revision
-`v1.0-final`; both rebuild with `make signoff` and `make signoff REV=final`. Figures come from the
-runs named in the table; records are in `runs/`.
+`signoff/pending` lists no open item. Both revisions rebuild from tag `v1.0` with `make signoff` and
+`make signoff REV=final`; tag `v1.0-final` names the same commit. Figures come from the runs named
+in the table; records are in `runs/`.
 
 | Target | Specification | `base` | `final` |
 | --- | --- | --- | --- |
-| Sign-off | SIGNOFF PASS | tile and top PASS (a) | tile PASS; top FAIL on mutants (d) |
+| Sign-off | SIGNOFF PASS | tile and top PASS, release bars (a) | tile and top PASS, release bars (d) |
 | Tile timing at SS / FF | 0.840 ns, hold met | setup +58.6 ps, hold +5.2 ps (a) | setup +43.5 ps, hold +3.8 ps (d) |
 | Top timing at SS / FF | 0.840 ns, hold met | setup +32.8 ps (`vout_ready` to the output register), hold +7.4 ps (a) | setup +44.3 ps, hold +9.2 ps (d) |
 | Flat timing across the hierarchy | met | own check: setup +34.9 ps at SS, hold +5.2 ps at FF (a) | own check: setup +43.0 ps at SS, hold +6.0 ps at FF (d) |
@@ -57,17 +56,16 @@ runs named in the table; records are in `runs/`.
 | Top outline | near 1.6:1 | 559.44 x 349.65 um, 1.60:1 | same (revision check) |
 | Channels between tiles | at most 12 um | 11.50 um (floorplan check, a) | same (revision check) |
 | SLVT share | at most 35% | tile 3.1%, top 9.8%; clock trees all LVT (a) | tile 2.2%, top 4.8%; clock trees all LVT (d) |
-| Coverage | 90% of lines and branches | pass at both levels (a) | tile 100% of lines and branches (d) |
-| Mutants | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20 (a) | tile 29 of 30, 17 of 20 (d); top 25 of 30 (miss), 27 of 30 and 18 of 20 with the better test (e) |
+| Coverage | 90% of lines and branches | pass at both levels (a) | tile 100% of lines and branches, top 99.9% and 99.8% (d) |
+| Mutants | 26 of 30, 14 of 20 | top 27 of 30, 18 of 20 (a) | tile 29 of 30, 17 of 20; top 27 of 30, 18 of 20 (d) |
 | Scan shift, four-state reset | every chain; no unknown control output | pass at both levels (a) | pass at both levels (d) |
 | Outline, pins, macro sites against `base` | equal | reference | equal at both levels: tile outline, 1,687 pins, 9 memories; top outline, 1,220 pins, 16 tiles and memories (d) |
 
-(a) `make signoff` from a clean checkout of commit 1d0781d. (b) The specification's Size corrects
-the top's planned size from its first synthesis (52,512 cells, 21,223 flops, all of them planned
-registers and their logic); the tiles are on their estimate. (c) Record "Tile: placement of the
-final revision on the base floorplan". (d) `make signoff REV=final` from a clean checkout of commit 48706b4, the
-top's sign-off run again alone on that build. (e) `signoff run signoff/ppe_final.toml --only mutants`
-on commit 313f673.
+(a) `make signoff RELEASE=1` from a clean checkout of commit e0e68ab; the same figures as the first
+clean run, of commit 1d0781d. (b) The specification's Size corrects the top's planned size from its
+first synthesis (52,512 cells, 21,223 flops, all of them planned registers and their logic); the
+tiles are on their estimate. (c) Record "Tile: placement of the final revision on the base
+floorplan". (d) `make signoff REV=final RELEASE=1` from a clean checkout of commit e0e68ab.
 
 Known weaknesses of the own checks:
 
