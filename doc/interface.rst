@@ -176,12 +176,12 @@ Each descriptor is parsed as it enters:
 #. IPv6 is type 0x86DD with version 6. The L4 offset is L3+40, the protocol (next header) is at
    L3+6, and the addresses at L3+8 and L3+24. Extension headers are not parsed.
 #. For TCP (6) and UDP (17) over IPv4 or IPv6 the ports are the two 16-bit words at L4 and L4+2, or
-   0 where they lie beyond byte 63.
-#. Otherwise L4 equals L3 and the protocol is 0.
+   0 where they lie beyond byte 63, and 0 for other protocols.
+#. For a frame that is neither IPv4 nor IPv6, L4 equals L3 and the protocol is 0.
 
 The flow hash is the XOR of 16-bit words. For IPv4 these are the two words of each address, the
-two ports and the protocol byte as a word. For IPv6 they are the eight words of each address, the
-ports and the protocol. For anything else they are the six words of bytes 0 to 11.
+two ports and the protocol byte as the word 0x00pp. For IPv6 they are the eight words of each
+address, the ports and the protocol. For anything else they are the six words of bytes 0 to 11.
 
 For IPv4 the extractor also computes ``D = ~(V + C)`` in one's-complement arithmetic, where ``C``
 is the received checksum word at L3+10 and ``V`` is the sum of every other 16-bit word of the IPv4
@@ -221,13 +221,14 @@ A program is a set of microcode words at one address in each tile's 64-word memo
 word at the current address in tile 0, then tile 1, 2 and 3. A packet's first pass uses the address
 in ``START_ADDR``. A word may set the next address or end the program (``next`` field). If no word of
 a pass sets it, the next pass uses the same address again. The program is normally written so that
-only tile 3's word sets ``next``.
+only tile 3's word sets ``next``. If several words of a pass set it, the last tile's wins.
 
 Within one tile the word acts in this order, each step seeing the results of the ones before:
 
 #. Header load: one field of 1, 2, 4 or 8 bytes at ``base + offset``, zero-extended. Bytes beyond
    63 read as 0. Base ``len`` loads ``desc_len`` and ignores the offset and size. With the load
-   disabled the loaded field is 0.
+   disabled the loaded field is 0. L3 and L4 are the offsets found at extraction. Writing ``R3``
+   does not move them.
 #. ALU operations: ``ALU_OPS`` operations in parallel (one in this design). Each reads the registers and the
    flag as they were before this step. If two write the same register, or two compare, the higher-numbered
    operation wins.
@@ -236,7 +237,8 @@ Within one tile the word acts in this order, each step seeing the results of the
 #. Map operation on this tile's map, with the registers and flag after the ALU step.
 #. Next pass.
 
-Each step except the load has a predicate on the flag: always, if flag set, if flag clear, or never.
+Each step except the load and the next pass has a predicate on the flag: always, if flag set, if
+flag clear, or never.
 
 Microcode word
 ~~~~~~~~~~~~~~
@@ -259,7 +261,7 @@ Microcode word
    * - 160
      - store enable
    * - 162:161
-     - store size
+     - store size, coded as the load size
    * - 164:163
      - store base
    * - 170:165
@@ -281,7 +283,7 @@ Microcode word
    * - 192
      - next: set the next address (or end)
    * - 193
-     - next: the program ends after this pass
+     - next: the program ends after this pass (only with bit 192 set)
    * - 199:194
      - next address
    * - others
@@ -420,7 +422,8 @@ A packet takes an in-flight entry when it is granted, and gives it up when it le
 for the verdict unit. At most 48 packets are in flight. A packet that has not finished goes around
 again. A finished packet goes around again as an idle pass, keeping its verdict, while an older
 packet of its flow is still in flight or while no verdict space is free. Idle passes run no
-microcode and do not count as passes.
+microcode and do not count as passes. Descriptors are granted in the order they were taken, except
+that a held descriptor waits for its flow while younger ones of other flows pass it.
 
 ``CONTROL.map_updates`` states that the loaded program updates maps. While it is set, a descriptor
 whose flow has a packet in flight is held back (up to four are held) until that packet has left,
@@ -429,9 +432,9 @@ packet sees every map update of the packets before it in the flow. While it is c
 of a flow may be in flight together, and only their verdict order is kept.
 
 A packet is aborted when it has made ``PASS_LIMIT`` passes without finishing, when a base-revision
-tile meets an atomic opcode, or when it is granted while ``CONTROL.abort_all`` is set. An aborted
-packet makes no further map operations or header stores and leaves with action 0 at the end of that
-pass. Its ALU operations still run, and its flag is left as they set it. An atomic opcode aborts
+tile meets an atomic opcode, or when any of its passes is granted while ``CONTROL.abort_all`` is
+set. An aborted packet makes no further map operations or header stores and leaves with action 0 at
+the end of that pass. Its ALU operations still run, and its flag is left as they set it. An atomic opcode aborts
 in the base revision whatever its predicate, and the same word's header store is suppressed too. A packet that has already finished keeps its verdict whatever happens to these settings later.
 
 Every packet leaves in bounded time while ``vout_ready`` is high one cycle in N for some finite N.
@@ -444,7 +447,8 @@ An access is a four-phase handshake on ``csr_clk``. The host raises ``csr_req`` 
 ``csr_addr`` and ``csr_wdata`` stable; the block raises ``csr_ack`` when the access is done (with
 ``csr_rdata`` for a read); the host lowers ``csr_req``; the block lowers ``csr_ack``. The host
 raises ``csr_req`` again only after ``csr_ack`` is low. Addresses not listed read as 0 and ignore
-writes.
+writes, and ``MAP_CMD`` and ``UCODE_CMD`` read as 0. Bits outside a register's listed fields read as
+0 and are ignored when written.
 
 .. list-table::
    :header-rows: 1
@@ -463,7 +467,7 @@ writes.
      - ``CONTROL``
      - RW
      - 0
-     - 0 ``pause`` (no fresh grants), 1 ``abort_all``, 2 ``map_updates``
+     - 0 ``pause`` (no new packet is granted, held ones included), 1 ``abort_all``, 2 ``map_updates``
    * - 0x008
      - ``STATUS``
      - R

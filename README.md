@@ -50,7 +50,7 @@ in the table; records are in `runs/`.
 | Static IR drop, tile | at most 0.5% per rail | 0.41% (a) | 0.41% (d) |
 | Top size, own cells | 52,000 planned (16,000 estimated; bar 78,000) | 56,199 (a) | 56,478 (d) |
 | Placed total, all levels | 112,000 / 120,000 estimated; 148,000 / 156,000 planned after the first synthesis (b) | 148,291 cells (a) | 153,614 cells (d) |
-| Workload rate | at least 595 Mpps | 595.4 Mpps (a) | 595.4 Mpps (d) |
+| Workload rate | at least 595 Mpps | 595.0 Mpps sustained, one descriptor every two cycles (the workload run reads 595.4 over its window, a) | 595.0 Mpps sustained (the workload run reads 595.4 over its window, d) |
 | Descriptor to verdict | at most 44 cycles | 40 cycles (top unit testbench) | same RTL outside the tiles |
 | Tile utilization at placement | about 44% / 47% | 46.1% (c) | 47.0% (c) |
 | Top outline | near 1.6:1 | 559.44 x 349.65 um, 1.60:1 | same (revision check) |
